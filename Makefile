@@ -169,14 +169,30 @@ scan-shift-fault: $(LDEC)/6_final.odb
 # ----------------------------------------------------------------------------
 
 # From a clean checkout this rebuilds ldec to GDS, then runs the sign-off
-# command and the project's own checks. Every step runs, and the target fails
-# if any of them failed.
+# command, writes the hand-off views and runs the project's own checks:
+# clock figures, cell count and SLVT share, utilization and floorplan, scan
+# shift through every chain (and a cut chain refused), the four-state reset
+# check and the proof behind the SRAM write-data hold exception. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+CHECKS      := $(BUILD)/checks
+
 signoff: $(LDEC)/6_final.gds
-	status=0; \
-	signoff run signoff/ldec.toml -j $(NUM_CORES) --out $(BUILD)/signoff/ldec_full || status=1; \
-	$(MAKE) --no-print-directory scan-shift scan-shift-fault || status=1; \
-	scripts/check_reset_x.sh || status=1; \
+	mkdir -p $(CHECKS); status=0; \
+	signoff run signoff/ldec.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ldec_full \
+	    > $(CHECKS)/signoff.log 2>&1 || status=1; \
+	tail -40 $(CHECKS)/signoff.log; \
+	$(MAKE) --no-print-directory views > $(CHECKS)/views.log 2>&1 || { status=1; echo "views FAIL"; }; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	TARGETS_DB=$(LDEC)/6_final.odb openroad -no_splash -no_init -exit -threads 1 scripts/check_targets.tcl \
+	    > $(CHECKS)/targets.log 2>&1 || status=1; \
+	grep -E '^(cells|planned|SLVT|LVT|RVT|TARGETS)' $(CHECKS)/targets.log || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory scan-shift-fault || status=1; \
+	bash scripts/check_reset_x.sh . $(CHECKS)/reset_x || status=1; \
+	bash scripts/prove_write_hold.sh . $(CHECKS)/write_hold || status=1; \
+	echo "make signoff: status $$status"; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -157,3 +157,17 @@ set_max_delay 4000.0 -ignore_clock_latency -from $cdc_from_clk -to [get_clocks h
 
 # The clk side is asynchronous to hclk, so these paths have no hold relation.
 set_false_path -hold -from $cdc_from_clk -to [get_clocks hclk]
+
+# ----------------------------------------------------------------------------
+# SRAM write data
+# ----------------------------------------------------------------------------
+
+# Each pair's write-data register loads at the edge that sets the pair's write
+# strobes, and the SRAM samples wd_in one edge later, at an edge where that
+# register cannot load: the table port takes a row at most every second cycle.
+# The data that a write's capture edge launches therefore never exists, and
+# the hold check on wd_in is void. Setup keeps its check. The ordering is
+# proven by k-induction on ldec_table_write (tests/formal/, run by
+# scripts/prove_write_hold.sh), which refuses a port that takes a row in every
+# cycle (tests/cases/table_write_every_cycle.patch).
+set_false_path -hold -to [get_pins {*u_macro/wd_in*}]

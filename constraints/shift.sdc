@@ -143,3 +143,12 @@ set_max_delay 4000.0 -ignore_clock_latency -from $cdc_from_clk -to [get_clocks h
 
 # The clk side is asynchronous to hclk, so these paths have no hold relation.
 set_false_path -hold -from $cdc_from_clk -to [get_clocks hclk]
+
+# ----------------------------------------------------------------------------
+# SRAM write data
+# ----------------------------------------------------------------------------
+
+# With scan_en at 1, ldec_table_bank holds every SRAM's ce_in at 0 (the case
+# analysis above carries the constant to the pin), so no SRAM writes while
+# the chains shift and the hold check on wd_in is void. Setup keeps its check.
+set_false_path -hold -to [get_pins {*u_macro/wd_in*}]

@@ -80,7 +80,8 @@ Test
 scan_en, scan_in[15:0] and scan_out[15:0] are on the west edge. Chains 0 to
 14 shift on clk and chain 15 on hclk, and ASAP7's SDFH flip-flops have only
 an inverted output, so the chains invert. The scan report of each revision
-lists every chain's length and polarity. scan_en also opens every clock gate.
+lists every chain's length and polarity. scan_en also opens every clock gate
+and disables every SRAM, so a shift leaves the code tables as they were.
 
 Hand-off views
 ==============

@@ -517,6 +517,8 @@ scan_en selects scan shift. In functional mode it must be 0. Scan chains are
 inserted in the layout, with 15 chains on clk and chain 15 on hclk. Chain c
 runs from scan_in[c] to scan_out[c]. The chains' lengths, order and polarity
 are listed in the hand-off's scan report. In the RTL, scan_out is tied low.
+While scan_en is 1 no SRAM is enabled: shifting neither reads nor writes the
+code tables, and their contents are kept.
 
 Where requests meet
 ===================

@@ -376,6 +376,7 @@ module ldec #(
       ) u_bank (
         .clk          (clk),
         .reset        (core_reset),
+        .test_enable  (scan_en),
         .c1_select    (c1_select[S]),
         .c1_read      (c1_read[K]),
         .c1_row       (c1_row[K]),

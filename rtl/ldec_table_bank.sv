@@ -7,6 +7,7 @@ module ldec_table_bank #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
   input  logic         c1_select,
   input  logic         c1_read,
   input  logic [7:0]   c1_row,
@@ -36,11 +37,13 @@ module ldec_table_bank #(
 
   // The selects come from registers a cycle ahead, so that the late C1 and C3
   // addresses pass one mux on their way to the macro's own input register.
-  // Only copy 0 has the C3 source.
+  // Only copy 0 has the C3 source. While scan shifts (test_enable high) the
+  // macro is not enabled, so shifting neither reads nor writes the table and
+  // the macro's write data has no hold relation in shift mode.
   assign c3_use      = C3_PORT & c3_select;
   assign c1_access   = c1_select & c1_read;
   assign c3_access   = c3_use & c3_read;
-  assign chip_enable = write_enable | c1_access | c3_access;
+  assign chip_enable = (write_enable | c1_access | c3_access) & ~test_enable;
   assign address     = write_enable ? write_row : (c3_use ? c3_row : c1_row);
   assign entry_index = c3_use ? c3_entry : c1_entry;
 

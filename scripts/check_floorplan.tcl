@@ -82,12 +82,16 @@ proc um {value} {
     return [expr {double($value) / $dbu}]
 }
 
-# Cell area over core area, with macros and without taps, as the outline was sized.
+# Cell area over core area, with macros and without taps, as the outline was
+# sized. Filler and decap cells of a routed database are left out too.
 proc utilization {block} {
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+            continue
+        }
+        if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} {
             continue
         }
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]

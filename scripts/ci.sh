@@ -53,6 +53,24 @@ grep -q 'RESET X FAIL: lit_valid' "$out/reset_x_fault.log"
 echo "reset check refused tests/cases/unreset_lit_valid.patch"
 
 # ----------------------------------------------------------------------------
+# Proof behind the SRAM write-data hold exception, and the same proof on a
+# copy whose table port takes a row in every cycle
+# ----------------------------------------------------------------------------
+
+bash scripts/prove_write_hold.sh . "$out/write_hold"
+
+hold_copy="$out/write_hold_fault"
+mkdir -p "$hold_copy"
+cp -r rtl tb "$hold_copy/"
+patch -s -d "$hold_copy" -p1 < tests/cases/table_write_every_cycle.patch
+if bash scripts/prove_write_hold.sh "$hold_copy" "$hold_copy/out" > "$out/write_hold_fault.log" 2>&1; then
+    echo "CI FAIL: the write-data proof passed a table port that takes a row in every cycle"
+    exit 1
+fi
+grep -q 'WRITE HOLD FAIL' "$out/write_hold_fault.log"
+echo "write-data proof refused tests/cases/table_write_every_cycle.patch"
+
+# ----------------------------------------------------------------------------
 # Results of the background jobs
 # ----------------------------------------------------------------------------
 
