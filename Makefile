@@ -131,6 +131,8 @@ views: $(LDEC)/6_final.gds
 	cp $(LDEC)/6_final.gds $(VIEWS)/ldec.gds
 	cp $(LDEC)/6_final.v $(VIEWS)/ldec.v
 	cp $(LDEC)/6_final.spef $(VIEWS)/ldec.spef
+	cp constraints/func.sdc $(VIEWS)/ldec_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/ldec_shift.sdc
 	ls -l $(VIEWS)
 
 # ----------------------------------------------------------------------------

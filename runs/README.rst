@@ -21,6 +21,7 @@ run  level          commit       stage reached         WNS      TNS       hold  
 03a  ldec           0160f2d      clock tree            +1.3     \-        +10.0   \-       \-     \-       03_clock_tree_and_route.rst
 03b  ldec           0160f2d      global route          +0.34    0         +10.0   0        \-     12,238   03_clock_tree_and_route.rst
 03c  ldec           0160f2d      detailed route, pass  \-       \-        \-      \-       30,083 12,238   03_clock_tree_and_route.rst
+04   ldec           55dd8b4      GDS, whole sign-off   -44.6    \-       -2.0    0        0      12,012   04_first_full_pass.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -28,3 +29,6 @@ tree on, timing is the worst over SS and FF with both corners loaded, as the
 flow reports it, and the DRC column counts the detailed router's violations. The area after
 placement includes the scan flops, taps and repair buffers. The figures of
 02a and 02b are those that the flow reported at the end of its repair stage.
+
+Run 04's timing is sign-off's own, on extracted parasitics at SS (setup) and
+the worst corner (hold), and its DRC column counts the router's checker.

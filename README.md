@@ -6,55 +6,58 @@ two literals per cycle. It is built flat on ASAP7 at 937.5 MHz, with about 56,00
 fakeram_256x128 macros in a long 5:1 outline. A narrowed revision, `ldec_narrow`, lays out the same netlist in an
 outline that gives up a strip along the north edge.
 
-![ldec after placement](runs/ldec_placed.png)
+![ldec after routing](runs/ldec_routed.png)
 
-*ldec after detailed placement (run 02c, commit 0160f2d): macros in blue, scan flops in orange, other cells in green,
-pins in red. The six facing macro pairs stand flush with the south edge at the east end.*
+*ldec routed (run 04, commit 55dd8b4): macros in blue, scan flops in orange, other cells in green, pins in red. The
+six facing macro pairs stand flush with the south edge at the east end.*
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow through global routing exist, and the
-checks that can run before routing pass. Detailed routing has not converged yet, so there is no GDS, no extracted
-timing and no IR drop figure. The figures below come from the runs recorded in [runs/](runs/README.rst), at the
-commits named. The commit column names the RTL, and the flow of each run is the one committed with its record.
+The design is **not signed off**. `make signoff` has built ldec from a clean checkout of commit 55dd8b4 to GDS with
+no router violation and run the whole `signoff run` in both modes: SIGNOFF FAIL, with slack, clocks, electrical and
+rtl open (signoff/pending). The figures below come from the runs recorded in [runs/](runs/README.rst), at the commits
+named.
+
+**RTL freeze: commit 55dd8b4.** An RTL change after it names its reason (a report, a review finding or a failing
+test) in its commit.
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | +2.5 ps placed with ideal clocks, +0.34 ps at global route (SS and FF together), not extracted | 02c, 03b | 0160f2d |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +10.0 ps at global route (the repair margin), not extracted | 03b | 0160f2d |
-| port registers' clock arrival | within 53 ps of the mean | 49.9 ps at SS, 24.1 ps at FF, after the tree | 03a | 0160f2d |
-| throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | bench test=workload | 0160f2d |
-| cells | about 50,000 (estimate) | 56,396 synthesized, 52,298 without buffers and ties | 01b, 03 | 0160f2d |
-| starting utilization | 50% (ldec), 55% (ldec_narrow) | 50.0% at the floorplan, 52.9% at global route (ldec) | 03b | 0160f2d |
-| SLVT share | at most 25% of cells | 4.5% placed | 02c | 0160f2d |
-| port budgets | fe 400 ps, lit 430 ps, ahb 2.2 ns each way | in the SDC, early sign-off passes on both outlines | CI | 0160f2d |
-| signal routing | M1 to M7, M8 and M9 power only | global route on M2 to M7 with no overflow, detailed route left 30,083 violations | 03b, 03c | 0160f2d |
-| static IR drop | at most 3% per rail, 3 mW per SRAM | not run (needs a routed database) | | |
-| coverage | 90% of lines and branches | 99.0% and 99.0% | 03 | 0160f2d |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 03 | 0160f2d |
+| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | -44.6 ps on 55 endpoints (SRAM address of copy 0), extracted | 04 | 55dd8b4 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | -2.0 ps on 5 scan paths, -0.008 ps on lit_data[66] | 04 | 55dd8b4 |
+| port registers' clock arrival | within 53 ps of the mean | 84.8 ps at SS, 56.2 ps at FF | 04 | 55dd8b4 |
+| clock-pin slew at TT | at most 60 ps | 116 ps on 121 of 19,601 pins | 04 | 55dd8b4 |
+| throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 04 | 55dd8b4 |
+| cells | about 50,000 (estimate) | 56,573 synthesized, 52,432 without buffers and ties, 65,218 placed | 04 | 55dd8b4 |
+| starting utilization | 50% (ldec), 55% (ldec_narrow) | 50.0% at the floorplan, 52.5% routed (ldec) | 04 | 55dd8b4 |
+| SLVT share | at most 25% of cells | 5.3% | 04 | 55dd8b4 |
+| signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 868 mm, 0 router violations, 0 judged DRC markers, LVS pass | 04 | 55dd8b4 |
+| static IR drop | at most 3% per rail, 3 mW per SRAM | 2.52% (17.6 mV), 90.8 mW in the workload | 04 | 55dd8b4 |
+| coverage | 90% of lines and branches | 99.0% and 99.0% (in CI) | 04 | 55dd8b4 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 04 | 55dd8b4 |
 
 Closed: the specification (doc/), the reference model and vectors, the RTL at full size, the testbench with its
-eleven runs, coverage and mutants, gate-level simulation of the synthesized netlist, the four-state reset check,
-constraints for both modes, the flow through placement of both outlines with early sign-off, scan stitching with the
-scan shift simulation on the netlist after global route, and the clock tree with the SRAM clock pins on the register
-tree.
+eleven runs, coverage and mutants, gate-level simulation of the synthesized and final netlists, the four-state reset
+check, constraints for both modes with the proven write-data hold exception, scan stitching and the scan shift
+simulation on the final netlist, the clock tree, global and detailed routing, GDS, the hand-off views, DRC, LVS, power
+and IR drop.
 
-Open: detailed routing, which left 30,083 violations after its first pass; fill, GDS and the hand-off views; timing,
-power and IR drop on extracted parasitics; DRC and LVS; the narrowed revision's placement with the replayed scan order
-and its frozen-logic check; the RTL freeze. Every failing sign-off item stands in signoff/pending with its figure. The
-last whole `signoff run` was taken on the global-routed database and gave SIGNOFF FAIL.
+Open: setup and hold on extracted parasitics (no timing ECO on the routed database yet), the literal port registers'
+clock arrival and the clock-pin slew behind clock gates, 33 slew misses and a port buffer on scan_in[1], the rtl
+check's register findings (gatesim and equiv pass), and the narrowed revision beyond placement. Every open sign-off
+item stands in signoff/pending with its figure.
 
 ## Tools
 
 The project needs the installed `signoff` command (1.6d), which is its sign-off, and OpenROAD-flow-scripts with
-OpenROAD 26Q2, Yosys 0.69 with read_slang, Verilator 5.046, Icarus Verilog 13, KLayout, Python 3.11 and jq. Only SIGNOFF
+OpenROAD 26Q2, Yosys 0.69 with read_slang, SymbiYosys, Verilator 5.046, Icarus Verilog 13, KLayout, Python 3.11 and jq. Only SIGNOFF
 PASS from `signoff run` counts as signed off.
 
 Test command: `bash scripts/ci.sh`
 
 It checks that tests/cases/ is what model/gen_vectors.py writes and replays every case through the model, runs
 `signoff run signoff/ldec.toml --only lock,design,bench,coverage,mutants`, the four-state reset check with its planted
-fault, the flow through global placement of both outlines with `signoff run --early` and the floorplan check, and the
+fault, the k-induction proof behind the write-data hold exception with its planted fault, the flow through global placement of both outlines with `signoff run --early` and the floorplan check, and the
 threshold-voltage and cell-count check on the placed design.
 
 ## Building
@@ -68,7 +71,7 @@ threshold-voltage and cell-count check on the placed design.
 | `make cts`, `make route`, `make gds` | ldec through the clock tree, routing and GDS |
 | `make views` | hand-off views of ldec: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin list |
 | `make scan-shift`, `make scan-shift-fault` | scan shift simulation of every chain, and the same with a cut chain |
-| `make signoff` | ldec from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make signoff` | ldec from a clean checkout to GDS, then `signoff run`, the views and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `python3 model/gen_vectors.py` | regenerates tests/cases/ |
 
 ## Layout of the repository
