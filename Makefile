@@ -16,7 +16,9 @@ NUM_CORES   := 8
 # The platform resets DONT_USE_CELLS, so the scan-less DFFHQx4 is barred on the
 # command line. Its QN twin DFFHQN then maps every flop, and scan_swap.tcl turns
 # each one into the SDFH of the same drive.
-DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The clock gates may be resized (the RTL instantiates ICGx1), except the
+# duty-cycle variants.
+DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx*DC* DFFHQx4*
 
 ORFS         = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
@@ -34,7 +36,7 @@ CHECK        = openroad -no_splash -no_init -exit -threads 1 scripts/check_floor
 CHECK_STAGE ?= 3_3_place_gp
 
 .PHONY: all synth floorplan place place-repair narrow-floorplan narrow-place narrow-place-repair \
-        cts route gds views signoff narrow-route narrow-gds clock-report scan-shift scan-shift-fault \
+        cts grt route gds views signoff narrow-route narrow-gds clock-report scan-shift scan-shift-fault \
         ci-flow check-floorplan check-floorplan-narrow check-floorplan-fault power-sources clean-flow
 
 all: place-repair
@@ -96,8 +98,12 @@ $(NARROW)/3_3_place_gp.odb: $(LDEC)/3_3_place_gp.odb
 %/4_cts.odb: %/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
 	$(ORFS) LEVEL=$(call level,$*) do-cts
 
-%/5_route.odb: %/4_cts.odb
-	$(ORFS) LEVEL=$(call level,$*) do-route
+# Global route is judged before detailed routing starts.
+%/5_1_grt.odb: %/4_cts.odb
+	$(ORFS) LEVEL=$(call level,$*) do-5_1_grt
+
+%/5_route.odb: %/5_1_grt.odb
+	$(ORFS) LEVEL=$(call level,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 %/6_final.odb: %/5_route.odb
 	$(ORFS) LEVEL=$(call level,$*) do-finish
@@ -106,6 +112,7 @@ $(NARROW)/3_3_place_gp.odb: $(LDEC)/3_3_place_gp.odb
 	$(ORFS) LEVEL=$(call level,$*) do-gds
 
 cts: $(LDEC)/4_cts.odb
+grt: $(LDEC)/5_1_grt.odb
 route: $(LDEC)/5_route.odb
 gds: $(LDEC)/6_final.gds
 narrow-route: $(NARROW)/5_route.odb

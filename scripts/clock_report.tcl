@@ -3,7 +3,10 @@
 # ============================================================================
 #
 # openroad takes no script arguments, so they come in the environment:
-#   CLOCK_ARGS="-db 4_cts.odb -corner slow|fast [-spef 6_final.spef]"
+#   CLOCK_ARGS="-db 4_cts.odb -corner slow|typ|fast [-spef 6_final.spef] [-detail 1]"
+#
+# With -detail 1 it also lists, by clock driver, the port registers more than
+# 40 ps from the mean and the register clock pins whose slew passes 60 ps.
 
 foreach {key value} $::env(CLOCK_ARGS) {
     dict set options $key $value
@@ -17,7 +20,7 @@ foreach key {-db -corner} {
 set corner [dict get $options -corner]
 read_db [dict get $options -db]
 
-set library_corner [dict get {slow SS fast FF} $corner]
+set library_corner [dict get {slow SS typ TT fast FF} $corner]
 set libraries [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_${library_corner}_nldm_2*.lib*]
 foreach library [lsearch -all -inline -regexp -not $libraries {SRAM|_250407}] {
     read_liberty $library
@@ -135,6 +138,7 @@ foreach {clock inputs outputs} {
     set worst 0.0
     set worst_name none
     set count 0
+    set far {}
     foreach name $registers {
         if {![dict exists $register_latency $name]} {
             continue
@@ -145,9 +149,44 @@ foreach {clock inputs outputs} {
             set worst $offset
             set worst_name $name
         }
+        if {abs($offset) > 40.0} {
+            set driver [get_full_name [get_cells -of_objects \
+                [get_pins -of_objects [get_nets -of_objects [get_pins $name/CLK]] -filter "direction==output"]]]
+            dict lappend far $driver $offset
+        }
         incr count
     }
+    if {[dict exists $options -detail]} {
+        dict for {driver offsets} $far {
+            set master [get_property [get_cells $driver] ref_name]
+            puts [format "  %s port registers beyond 40 ps: %3d on %s (%s), from %+.1f to %+.1f ps" $clock \
+                      [llength $offsets] $driver $master [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+        }
+    }
     puts [format "%s %s port registers: %d, worst %+.1f ps from the mean (%s)" $corner $clock $count $worst $worst_name]
+}
+
+# ----------------------------------------------------------------------------
+# Clock-pin slew by driver
+# ----------------------------------------------------------------------------
+
+if {[dict exists $options -detail]} {
+    set slow_pins {}
+    foreach pin [all_registers -clock_pins] {
+        set slew [expr {[get_property $pin slew_max] * 1e12}]
+        if {$slew > 60.0} {
+            set driver [get_full_name [get_cells -of_objects \
+                [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]]
+            dict lappend slow_pins $driver $slew
+        }
+    }
+    dict for {driver slews} $slow_pins {
+        set master [get_property [get_cells $driver] ref_name]
+        set net [get_nets -of_objects [get_pins -of_objects [get_cells $driver] -filter "direction==output"]]
+        set fanout [llength [get_pins -of_objects $net -filter "direction==input"]]
+        puts [format "  clock pins over 60 ps: %3d on %s (%s, fanout %d), worst %.1f ps" \
+                  [llength $slews] $driver $master $fanout [tcl::mathfunc::max {*}$slews]]
+    }
 }
 
 report_clock_latency -clocks {clk hclk}

@@ -113,6 +113,16 @@ def main():
     defined = set(re.findall(r"^module (\S+?)\(", (args.out / "cells.v").read_text(), flags=re.M))
     defined |= {"ICGx1_ASAP7_75t_R", "fakeram_256x128", "ldec"}
     used = set(re.findall(r"^\s+(\w+_ASAP7_75t_\w+)\s", netlist.read_text(), flags=re.M))
+
+    # The flow may resize or re-flavour the clock gates. Every other ICG gets the
+    # same function-only model under its own name.
+    gate_model = gate.read_text()
+    gates = sorted(name for name in used if re.fullmatch(r"ICGx\w+_ASAP7_75t_(R|L|SL)", name)
+                   and name != "ICGx1_ASAP7_75t_R")
+    (args.out / "gates.v").write_text("".join(
+        gate_model.replace("module ICGx1_ASAP7_75t_R", f"module {name}") for name in gates))
+    defined |= set(gates)
+
     empty = sorted(used - defined)
     (args.out / "empty_cells.v").write_text("".join(f"module {name}();\nendmodule\n" for name in empty))
 
@@ -121,6 +131,7 @@ def main():
                "--top-module", "ldec_scan_tb", "-O1", "--build-jobs", str(args.jobs),
                "-Mdir", str(build),
                str(args.out / "cells.v"), str(args.out / "empty_cells.v"), str(gate),
+               str(args.out / "gates.v"),
                str(args.out / "fakeram_256x128.v"), str(netlist), str(bench)]
     with open(args.out / "build.log", "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
