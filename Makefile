@@ -29,7 +29,7 @@ LDEC        := $(call RESULTS,ldec)
 NARROW      := $(call RESULTS,ldec_narrow)
 
 RTL_FILES    = $(shell jq -r '.files[]' design.json)
-STAGE_HOOKS := flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl
+STAGE_HOOKS := flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/eco.tcl
 HOOKS       := $(filter-out $(STAGE_HOOKS),$(wildcard flow/*.tcl)) $(wildcard flow/pins/*.txt) flow/config.mk \
                constraints/func.sdc
 CHECK        = openroad -no_splash -no_init -exit -threads 1 scripts/check_floorplan.tcl
@@ -102,8 +102,24 @@ $(NARROW)/3_3_place_gp.odb: $(LDEC)/3_3_place_gp.odb
 %/5_1_grt.odb: %/4_cts.odb
 	$(ORFS) LEVEL=$(call level,$*) do-5_1_grt
 
-%/5_route.odb: %/5_1_grt.odb
-	$(ORFS) LEVEL=$(call level,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+%/5_3_fillcell.odb: %/5_1_grt.odb
+	$(ORFS) LEVEL=$(call level,$*) do-5_2_route do-5_3_fillcell
+
+# Timing ECO on the routed database: setup at SS, then hold at FF, each in a
+# session of its own with extracted parasitics, by threshold-voltage swaps
+# that move no cell and change no wire (flow/eco.tcl).
+ECO          = ECO_ARGS="-in $(2) -out $(3) -corner $(4) -margin $(5)" LEVEL_SDC=$(CURDIR)/constraints/func.sdc \
+               DONT_USE_CELLS='$(DONT_USE)' openroad -no_splash -no_init -exit -threads $(NUM_CORES) flow/eco.tcl \
+               > $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_$(4).log 2>&1 \
+               || { tail -20 $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_$(4).log; exit 1; }
+
+%/5_route.odb: %/5_3_fillcell.odb flow/eco.tcl
+	$(call ECO,$(call level,$*),$*/5_3_fillcell.odb,$*/5_4_eco_slow.odb,slow,10)
+	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_slow.log | grep -v '^eco swap'
+	$(call ECO,$(call level,$*),$*/5_4_eco_slow.odb,$*/5_4_eco_fast.odb,fast,5)
+	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_fast.log | grep -v '^eco swap'
+	cp $*/5_4_eco_fast.odb $@
+	$(ORFS) LEVEL=$(call level,$*) do-5_route.sdc
 
 %/6_final.odb: %/5_route.odb
 	$(ORFS) LEVEL=$(call level,$*) do-finish

@@ -108,6 +108,211 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port registers to the mean arrival
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves the gated branches of the port registers (literal
+# port, word and descriptor queues, packer lanes) up to 75 ps ahead of the
+# mean, and routing has added about 35 ps more. Buffers ahead of each such
+# clock gate delay its whole branch until its earliest port register is
+# within 15 ps of the mean at SS.
+proc late_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {\S+ clk \^ \(clock} [$path tag]]} {
+            set arrival [expr {[$path arrival] * 1e12}]
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+proc clock_gate_of {pin} {
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [get_pins -of_objects $net -filter "direction==output"]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[regexp {^ICG} $master]} {
+            return $cell
+        }
+        if {![regexp {^BUF} $master]} {
+            return ""
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+    }
+    return ""
+}
+
+set port_registers {}
+foreach port [get_ports {fe_* lit_ready}] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+            dict set port_registers [get_full_name $cell] 1
+        }
+    }
+}
+foreach port [get_ports {fe_*_ready fe_table_ready fe_end_valid fe_end_stream* fe_end_bit* lit_*}] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+            dict set port_registers [get_full_name $cell] 1
+        }
+    }
+}
+
+set delay_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+set inserted 0
+for {set round 0} {$round < 6} {incr round} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] eq "fakeram_256x128"} {
+            continue
+        }
+        set arrival [late_arrival $pin]
+        if {$arrival ne ""} {
+            dict set arrivals [get_full_name $cell] $arrival
+        }
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+
+    set earliest {}
+    set latest {}
+    foreach name [dict keys $port_registers] {
+        if {![dict exists $arrivals $name]} {
+            continue
+        }
+        set gate [clock_gate_of [get_pins $name/CLK]]
+        if {$gate eq ""} {
+            continue
+        }
+        set gate [get_full_name $gate]
+        set offset [expr {[dict get $arrivals $name] - $mean}]
+        if {![dict exists $earliest $gate] || $offset < [dict get $earliest $gate]} {
+            dict set earliest $gate $offset
+        }
+        if {![dict exists $latest $gate] || $offset > [dict get $latest $gate]} {
+            dict set latest $gate $offset
+        }
+    }
+
+    set moved 0
+    dict for {gate offset} $earliest {
+        if {$offset >= -15.0 || [dict get $latest $gate] > 30.0} {
+            continue
+        }
+        set clock_pin [get_pins $gate/CLK]
+        set net [get_full_name [get_nets -of_objects $clock_pin]]
+        set location [[sta::sta_to_db_inst [get_cells $gate]] getLocation]
+        insert_buffer -buffer_cell $delay_buffer -net $net -load_pins $clock_pin \
+            -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+            -buffer_name port_skew_buffer_$inserted -net_name port_skew_$inserted
+        incr inserted
+        incr moved
+    }
+    puts [format "cts_post: round %d, mean %.1f ps, %d gates delayed" $round $mean $moved]
+    if {!$moved} {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "cts_post: $inserted port skew buffers"
+foreach inst [$block getInsts] {
+    if {[string match port_skew_buffer_* [$inst getName]]} {
+        set net [[$inst findITerm Y] getNet]
+        $net setSigType CLOCK
+        [[$inst findITerm A] getNet] setSigType CLOCK
+    }
+}
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Long leaf nets
+# ----------------------------------------------------------------------------
+
+# Leaves of gated branches whose registers are spread wide (context map rows,
+# table write pairs) reached 90 ps of clock slew at TT after the tree and over
+# 110 ps once routed. Such a leaf drives two buffers instead, each beside its
+# half of the registers, split along the longer side of their bounding box.
+proc centroid {pins} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+}
+
+estimate_parasitics -placement
+set leaf_buffer [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]
+set split 0
+for {set round 0} {$round < 3} {incr round} {
+    sta::worst_slack_cmd max
+    set slow_nets {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[get_property $pin slew_max] > 55.0} {
+            dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
+    foreach net [dict keys $slow_nets] {
+        set sinks {}
+        foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+            lappend sinks [list $pin $x $y]
+        }
+        if {[llength $sinks] < 4} {
+            continue
+        }
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                         ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+        set sorted [lsort -integer -index $index $sinks]
+        set half [expr {[llength $sorted] / 2}]
+        foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+            set pins [lmap sink $group {lindex $sink 0}]
+            insert_buffer -buffer_cell $leaf_buffer -net $net -load_pins $pins -location [centroid $pins] \
+                -buffer_name leaf_split_buffer_$split -net_name leaf_split_$split
+            incr split
+        }
+    }
+    puts [format "cts_post: round %d, %d leaf nets over 55 ps at SS split" $round [dict size $slow_nets]]
+    if {![dict size $slow_nets]} {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "cts_post: $split leaf split buffers"
+foreach inst [$block getInsts] {
+    if {[string match leaf_split_buffer_* [$inst getName]]} {
+        [[$inst findITerm Y] getNet] setSigType CLOCK
+    }
+}
+detailed_placement
+global_connect
+
+# The port budgets count from the mean that the buffers have moved.
+source $::env(LEVEL_SDC)
+estimate_parasitics -placement
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

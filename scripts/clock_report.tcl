@@ -173,7 +173,7 @@ foreach {clock inputs outputs} {
 if {[dict exists $options -detail]} {
     set slow_pins {}
     foreach pin [all_registers -clock_pins] {
-        set slew [expr {[get_property $pin slew_max] * 1e12}]
+        set slew [get_property $pin slew_max]
         if {$slew > 60.0} {
             set driver [get_full_name [get_cells -of_objects \
                 [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]]

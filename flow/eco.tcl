@@ -1,0 +1,162 @@
+# ============================================================================
+# eco.tcl : timing ECO on the routed database, one corner a session
+# ============================================================================
+#
+# openroad takes no script arguments, so they come in the environment:
+#   ECO_ARGS="-in 5_3_fillcell.odb -out 5_4_eco.odb -corner slow|fast -margin PS"
+#
+# The routed wires are extracted with the platform's rules and timed with the
+# libraries of one corner only, since with several corners loaded OpenSTA
+# mixes their clock latencies and misreads hold at the ports.
+#
+# slow: setup misses are repaired by threshold-voltage swaps alone. A swap
+#       keeps the cell's footprint and pins, so no cell moves and no wire
+#       changes; only the GDS is written again.
+# fast: hold misses are repaired the same way, towards slower cells.
+# A miss that swaps cannot mend stays for sign-off to report.
+
+foreach {key value} $::env(ECO_ARGS) {
+    dict set options $key $value
+}
+foreach key {-in -out -corner -margin} {
+    if {![dict exists $options $key]} {
+        puts "ECO FAIL arguments: ECO_ARGS has no $key"
+        exit 1
+    }
+}
+set corner [dict get $options -corner]
+set margin [dict get $options -margin]
+read_db [dict get $options -in]
+
+set library_corner [dict get {slow SS fast FF} $corner]
+set libraries [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_${library_corner}_nldm_2*.lib*]
+set libraries [lsearch -all -inline -regexp -not $libraries {SRAM|_250407}]
+if {[llength $libraries] != 15} {
+    puts "ECO FAIL libraries: found [llength $libraries] $library_corner Liberty files, expected 15"
+    exit 1
+}
+foreach library $libraries {
+    read_liberty $library
+}
+read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+proc slack_ps {side} {
+    return [expr {[sta::worst_slack_cmd $side] * 1e12}]
+}
+
+proc report_state {label} {
+    puts [format "eco %s: setup WNS %+.1f ps, TNS %.1f ps; hold WNS %+.1f ps" $label \
+              [slack_ps max] [expr {[sta::total_negative_slack_cmd max] * 1e12}] [slack_ps min]]
+}
+
+report_state "before"
+
+if {$corner eq "slow"} {
+    set swapped 0
+    if {[slack_ps max] < $margin} {
+        set before {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            dict set before [$inst getName] [[$inst getMaster] getName]
+        }
+        repair_timing -setup -sequence "vt_swap" -setup_margin $margin -repair_tns 100 -verbose
+        foreach inst [[ord::get_db_block] getInsts] {
+            set name [$inst getName]
+            if {![dict exists $before $name]} {
+                puts "ECO FAIL setup: $name was added; only swaps of the same footprint are allowed"
+                exit 1
+            }
+            set master [[$inst getMaster] getName]
+            if {[dict get $before $name] ne $master} {
+                puts "eco swap: $name [dict get $before $name] -> $master"
+                incr swapped
+            }
+        }
+        if {[dict size $before] != [llength [[ord::get_db_block] getInsts]]} {
+            puts "ECO FAIL setup: cells were removed"
+            exit 1
+        }
+    }
+    puts "eco slow: $swapped cells swapped"
+    report_state "after"
+    report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+} else {
+    # Hold misses are mended by swapping cells on the short path to a slower
+    # threshold voltage (SLVT or LVT to RVT), on cells whose setup slack at
+    # this corner exceeds 700 ps, so that the slow corner keeps its setup.
+    set swapped 0
+    for {set round 0} {$round < 5 && [slack_ps min] < $margin} {incr round} {
+        set ends {}
+        foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+            set slack [get_property $pin slack_min]
+            if {$slack ne "" && $slack < $margin} {
+                lappend ends $pin
+            }
+        }
+        puts "eco fast round $round: [llength $ends] endpoints under the margin"
+        if {![llength $ends]} {
+            break
+        }
+        # Candidates are chosen on one timing state, then swapped together.
+        # Each endpoint's path is walked back from its pin, through the input
+        # with the least hold slack, to the first cell that may be swapped.
+        set chosen {}
+        foreach pin $ends {
+            for {set depth 0} {$depth < 8} {incr depth} {
+                set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+                if {$driver eq ""} {
+                    break
+                }
+                set cell [get_cells -of_objects $driver]
+                set master [get_property $cell ref_name]
+                set net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+                if {[regexp {^(ICG|fakeram)} $master] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+                    break
+                }
+                set setup [get_property $driver slack_max]
+                if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem] && $setup ne "" && $setup > 700.0
+                    && [get_lib_cells -quiet */${stem}R] ne ""} {
+                    dict set chosen [get_full_name $cell] [list $cell $master ${stem}R]
+                    break
+                }
+                if {[regexp {^(SDF|DFF)} $master]} {
+                    break
+                }
+                set next ""
+                foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+                    set slack [get_property $input slack_min]
+                    if {$slack ne "" && ($next eq "" || $slack < $least)} {
+                        set next $input
+                        set least $slack
+                    }
+                }
+                if {$next eq ""} {
+                    break
+                }
+                set pin $next
+            }
+        }
+        if {![dict size $chosen]} {
+            break
+        }
+        dict for {name swap} $chosen {
+            lassign $swap cell master slower
+            replace_cell $cell $slower
+            puts "eco swap: $name $master -> $slower"
+            incr swapped
+        }
+    }
+    puts "eco fast: $swapped cells swapped"
+    report_state "after"
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+}
+
+write_db [dict get $options -out]
+puts "eco $corner: wrote [dict get $options -out]"
