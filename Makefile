@@ -98,12 +98,9 @@ $(NARROW)/3_3_place_gp.odb: $(LDEC)/3_3_place_gp.odb
 %/4_cts.odb: %/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
 	$(ORFS) LEVEL=$(call level,$*) do-cts
 
-# Global route is judged before detailed routing starts. Its hold repair
-# aims at 8 ps: at 15 ps it stalled on one scan input with 10.1 ps of real
-# slack and inserted a buffer an iteration without gain. The ECO stage mends
-# what routing takes beyond that.
+# Global route is judged before detailed routing starts.
 %/5_1_grt.odb: %/4_cts.odb
-	$(ORFS) LEVEL=$(call level,$*) HOLD_SLACK_MARGIN=8 do-5_1_grt
+	$(ORFS) LEVEL=$(call level,$*) do-5_1_grt
 
 %/5_3_fillcell.odb: %/5_1_grt.odb
 	$(ORFS) LEVEL=$(call level,$*) do-5_2_route do-5_3_fillcell
