@@ -262,7 +262,19 @@ if {[llength $chains] != 16 || $chained != $count} {
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 for {set c 0} {$c < 16} {incr c} {
-    set net [[$block findBTerm "scan_in\[$c\]"] getNet]
+
+    # A buffer at the pin drives the chain's first flop, as at every other
+    # input. Left out, repair added hold buffers at some scan inputs and left
+    # scan_in[1] driving a flop's SI straight from the port.
+    set port [$block findBTerm "scan_in\[$c\]"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$c"]
+    [$buffer findITerm A] connect [$port getNet]
+    set net [odb::dbNet_create $block "scan_in_$c"]
+    [$buffer findITerm Y] connect $net
+    set pin [$port getBBox]
+    $buffer setLocation [expr {max([$pin xMin], [[$block getCoreArea] xMin])}] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+
     set index 0
     foreach inst [lindex $chains $c] {
         [$inst findITerm SI] connect $net

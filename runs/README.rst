@@ -22,6 +22,8 @@ run  level          commit       stage reached         WNS      TNS       hold  
 03b  ldec           0160f2d      global route          +0.34    0         +10.0   0        \-     12,238   03_clock_tree_and_route.rst
 03c  ldec           0160f2d      detailed route, pass  \-       \-        \-      \-       30,083 12,238   03_clock_tree_and_route.rst
 04   ldec           55dd8b4      GDS, whole sign-off   -44.6    \-       -2.0    0        0      12,012   04_first_full_pass.rst
+05a  ldec           55dd8b4      clock tree            +20.0    \-       +15.0   \-       \-     11,916   05_closure_pass.rst
+05b  ldec           55dd8b4      global route          +20.3    0         +15.0   0        \-     12,423   05_closure_pass.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock

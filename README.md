@@ -14,9 +14,12 @@ six facing macro pairs stand flush with the south edge at the east end.*
 ## Status
 
 The design is **not signed off**. `make signoff` has built ldec from a clean checkout of commit 55dd8b4 to GDS with
-no router violation and run the whole `signoff run` in both modes: SIGNOFF FAIL, with slack, clocks, electrical and
-rtl open (signoff/pending). The figures below come from the runs recorded in [runs/](runs/README.rst), at the commits
-named.
+no router violation and run the whole `signoff run` in both modes (run 04): SIGNOFF FAIL, with slack, clocks,
+electrical and rtl open (signoff/pending). The flow has since gained the closure steps of run 05 (repair margins, port
+register balancing and leaf splitting after the tree, a threshold-voltage ECO on the routed database). Run 05 has
+reached global route with them. It has no routed database or sign-off yet, so the table still gives run 04's figures,
+with run 05's where a stage has measured them. The figures come from the runs recorded in [runs/](runs/README.rst),
+at the commits named.
 
 **RTL freeze: commit 55dd8b4.** An RTL change after it names its reason (a report, a review finding or a failing
 test) in its commit.
@@ -25,8 +28,8 @@ test) in its commit.
 |---|---|---|---|---|
 | setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | -44.6 ps on 55 endpoints (SRAM address of copy 0), extracted | 04 | 55dd8b4 |
 | hold at SS and FF, 8 ps uncertainty | slack at least 0 | -2.0 ps on 5 scan paths, -0.008 ps on lit_data[66] | 04 | 55dd8b4 |
-| port registers' clock arrival | within 53 ps of the mean | 84.8 ps at SS, 56.2 ps at FF | 04 | 55dd8b4 |
-| clock-pin slew at TT | at most 60 ps | 116 ps on 121 of 19,601 pins | 04 | 55dd8b4 |
+| port registers' clock arrival | within 53 ps of the mean | 84.8 ps at SS, 56.2 ps at FF, extracted; 20.8 ps at SS after the tree, placement parasitics | 04, 05 | 55dd8b4 |
+| clock-pin slew at TT | at most 60 ps | 116 ps on 121 of 19,601 pins, extracted; none over 60 ps after the tree, placement parasitics | 04, 05 | 55dd8b4 |
 | throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 04 | 55dd8b4 |
 | cells | about 50,000 (estimate) | 56,573 synthesized, 52,432 without buffers and ties, 65,218 placed | 04 | 55dd8b4 |
 | starting utilization | 50% (ldec), 55% (ldec_narrow) | 50.0% at the floorplan, 52.5% routed (ldec) | 04 | 55dd8b4 |
@@ -42,10 +45,11 @@ check, constraints for both modes with the proven write-data hold exception, sca
 simulation on the final netlist, the clock tree, global and detailed routing, GDS, the hand-off views, DRC, LVS, power
 and IR drop.
 
-Open: setup and hold on extracted parasitics (no timing ECO on the routed database yet), the literal port registers'
-clock arrival and the clock-pin slew behind clock gates, 33 slew misses and a port buffer on scan_in[1], the rtl
-check's register findings (gatesim and equiv pass), and the narrowed revision beyond placement. Every open sign-off
-item stands in signoff/pending with its figure.
+Open: setup and hold on extracted parasitics, the port registers' clock arrival and the clock-pin slew on extracted
+parasitics (run 05's fixes are not yet routed), 33 slew misses, a port buffer on scan_in[1] (the flow now buffers every
+scan input, not yet run), and the narrowed revision beyond placement. The rtl check reports the slot arrays of u_turn
+as different because it pairs them by names that differ between its two readings (a tool item; gate-level simulation
+and equiv pass). Every open sign-off item stands in signoff/pending with its figure.
 
 ## Tools
 
@@ -68,7 +72,7 @@ threshold-voltage and cell-count check on the placed design.
 | `make floorplan`, `make place`, `make place-repair` | ldec through detailed placement and timing repair |
 | `make narrow-floorplan`, `make narrow-place` | ldec_narrow from the same netlist |
 | `make ci-flow` | both outlines through global placement, floorplan checks and early sign-off |
-| `make cts`, `make route`, `make gds` | ldec through the clock tree, routing and GDS |
+| `make cts`, `make grt`, `make route`, `make gds` | ldec through the clock tree, global route, detailed route with the timing ECO (flow/eco.tcl), and GDS |
 | `make views` | hand-off views of ldec: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin list |
 | `make scan-shift`, `make scan-shift-fault` | scan shift simulation of every chain, and the same with a cut chain |
 | `make signoff` | ldec from a clean checkout to GDS, then `signoff run`, the views and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
