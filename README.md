@@ -48,8 +48,8 @@ and IR drop.
 Open: setup and hold on extracted parasitics, the port registers' clock arrival and the clock-pin slew on extracted
 parasitics (run 05's fixes are not yet routed), 33 slew misses, a port buffer on scan_in[1] (the flow now buffers every
 scan input, not yet run), and the narrowed revision beyond placement. The rtl check reports the slot arrays of u_turn
-as different because it pairs them by names that differ between its two readings (a tool item; gate-level simulation
-and equiv pass). Every open sign-off item stands in signoff/pending with its figure.
+as different because it pairs them by names that differ between its two readings. It stays open as a tool item, with
+no own check committed in its place yet; gate-level simulation and equiv pass. Every open sign-off item stands in signoff/pending with its figure.
 
 ## Tools
 
