@@ -8,8 +8,8 @@ Closure pass on the frozen RTL
 This run rebuilt ldec from synthesis with the flow of commit 1540961 (RTL
 55dd8b4, unchanged since the freeze) and the changes below. Placement, the
 tree and global route ran on 8 threads, detailed routing on 10. Detailed
-routing had not finished when the session ended, so the run has no routed
-database, ECO, GDS or sign-off.
+routing was stopped in its third pass, since it could not end before the
+session did, so the run has no routed database, ECO, GDS or sign-off.
 
 Changes since run 04
 --------------------
@@ -58,7 +58,7 @@ pass               violations      time on 10 threads
 ================== =============== ====================
 first              33,500          about 50 min
 second             4,353           about 65 min
-third              not finished    10% after 9 min
+third              3,284 at 70%    stopped after 44 min
 ================== =============== ====================
 
 Checks of this commit's changes
