@@ -87,3 +87,10 @@ drove a flop's SI straight from the pin (the others got hold buffers).
 scan_stitch.tcl now puts a buffer at every scan input, as at the outputs; it
 has run through placement only (CI flow). The next run rebuilds from
 placement and routes to GDS.
+
+Layout
+------
+
+runs/ldec_global_route_05.png shows the global-routed database of this run
+(scripts/layout_picture.py, 1.5 pixels per um): macros in blue, scan flops in
+orange, other cells in green, pins in red.
