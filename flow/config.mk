@@ -78,7 +78,17 @@ export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY_LB_ADDON ?= 0.20
+# With a lower-bound add-on of 0.20 (target 0.474) global placement packed the
+# logic between x = 70 and 240 um and left the west 70 um nearly empty; the
+# first detailed-route pass then found 33,500 violations, 23,000 of them on
+# M2 and M3 (run 05). The logic region west of the macro field is 238.9 um
+# (2.16 to 241.07, the field's halo) by 103.95 um, 24,835 um2; at 0.40 the
+# 11,225 um2 of movable cells fill about 28,000 um2, that region plus the
+# channels and the strip north of the field that they use now. ldec_narrow
+# has 350 rows, 22,576 um2 west of the field, hence 0.44.
+PLACE_DENSITY_ldec             = 0.40
+PLACE_DENSITY_ldec_narrow      = 0.44
+export PLACE_DENSITY           = $(PLACE_DENSITY_$(LEVEL))
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export TNS_END_PERCENT         = 100
@@ -86,6 +96,11 @@ export TNS_END_PERCENT         = 100
 # extracted sign-off figures, so repair aims past zero by those amounts.
 export SETUP_SLACK_MARGIN      = 20
 export HOLD_SLACK_MARGIN       = 15
+# Run 04 left 33 pins up to 422 ps against the 320 ps slew limit at SS once
+# extracted (wires of placement buffers longer than estimated), so repair_design
+# aims 25% inside the slew and capacitance limits at every stage.
+export SLEW_MARGIN             = 25
+export CAP_MARGIN              = 25
 
 # The chains are stitched by location once the flops are placed. ldec writes
 # its order, and ldec_narrow replays it so that both revisions have one netlist.
@@ -115,6 +130,9 @@ export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_connect.tcl
+# The violation report is written after every pass (the default is every
+# fifth), so that the first pass's violations can be mapped by class.
+export DETAILED_ROUTE_ARGS     = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 
 # ----------------------------------------------------------------------------
 # Final report
