@@ -79,6 +79,16 @@ keep   = ["logic", "pin_order"]
 reason = "the narrowed revision ships the same netlist and pin order as ldec"
 
 # ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Narrowed outline: 536.868 x 98.82 um, 350 of ldec's 385 rows, sized for 55%
+# starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 53060
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
