@@ -248,7 +248,7 @@ The other budgets are listed below.
 ==================== =============================================================
 item                 budget
 ==================== =============================================================
-cells                about 50,000 at the chosen INPUT_DEPTH
+cells                52,300 logic cells at synthesis, INPUT_DEPTH 2
 fe\_ ports           400 ps input and output delay, on clk
 lit\_ ports          430 ps input and output delay, on clk
 ahb\_ ports          2,200 ps input and output delay, on hclk
@@ -261,6 +261,15 @@ IR drop              3% per rail
 utilization          50% at the start, 55% in the narrowed revision
 throughput           literals_per_kcycle of the workload at least 1,990
 ==================== =============================================================
+
+The plan estimated about 50,000 cells. INPUT_DEPTH 2, the smallest depth the
+input buffer allows, gives about 52,300 logic cells at synthesis (52,298 in the
+sign-off size check of run 03, 56,573 with buffers and ties in run 04), so no
+depth comes nearer to the estimate. The locked cell ceiling is unchanged.
+
+The macro paths of the cycle budgets rest on the typical-only Liberty view of
+fakeram_256x128 with its 10% derate, so every slack into or out of a macro and
+the macros' power are estimates.
 
 The workload decodes one long run per slot with trees that always hit, no
 second-level codes and lit_ready held high. literals_per_kcycle is 1,000 times

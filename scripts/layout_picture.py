@@ -50,6 +50,12 @@ def render(csv_path, png_path, scale):
                 for x in range(max(0, left), min(width, right)):
                     line[x] = COLOURS[kind]
 
+    write_png(image, png_path)
+
+
+def write_png(image, png_path):
+    height = len(image)
+    width = len(image[0])
     raw = b"".join(b"\x00" + bytes(channel for pixel in line for channel in pixel) for line in image)
 
     def chunk(tag, data):
