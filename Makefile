@@ -37,7 +37,8 @@ CHECK_STAGE ?= 3_3_place_gp
 
 .PHONY: all synth floorplan place place-repair narrow-floorplan narrow-place narrow-place-repair \
         cts grt route gds views signoff narrow-route narrow-gds clock-report scan-shift scan-shift-fault \
-        ci-flow check-floorplan check-floorplan-narrow check-floorplan-fault power-sources clean-flow
+        ci-flow check-floorplan check-floorplan-narrow check-floorplan-fault power-sources clean-flow \
+        pins pins-ldec pins-narrow compare-pins compare-pins-fault
 
 all: place-repair
 
@@ -159,6 +160,41 @@ views: $(LDEC)/6_final.gds
 	ls -l $(VIEWS)
 
 # ----------------------------------------------------------------------------
+# Pin lists
+# ----------------------------------------------------------------------------
+
+# The lists are read from the databases as they stand, and nothing is built
+# for them. The floorplan already carries the pins, so PIN_STAGE=2_floorplan
+# compares the revisions before they are routed.
+PIN_STAGE   ?= 6_final
+PINS        := $(BUILD)/pins
+WRITE_PINS   = rm -f $(2) && PINS_ARGS="-db $(1) -out $(2)" openroad -no_splash -no_init -exit -threads 1 scripts/write_pins.tcl \
+               > $(2:.txt=.log) 2>&1 || { tail -5 $(2:.txt=.log); exit 1; }
+COMPARE_PINS = python3 scripts/compare_pins.py
+
+pins: pins-ldec pins-narrow
+
+pins-ldec:
+	mkdir -p $(PINS)
+	$(call WRITE_PINS,$(LDEC)/$(PIN_STAGE).odb,$(PINS)/ldec_pins.txt)
+
+pins-narrow:
+	mkdir -p $(PINS)
+	$(call WRITE_PINS,$(NARROW)/$(PIN_STAGE).odb,$(PINS)/ldec_narrow_pins.txt)
+
+compare-pins: pins
+	$(COMPARE_PINS) $(PINS)/ldec_pins.txt $(PINS)/ldec_narrow_pins.txt
+
+# A narrowed list with lit_data[64] one M5 track east and fe_word_data[3] and
+# fe_word_data[4] exchanged must fail on both faults.
+compare-pins-fault: pins-ldec
+	! $(COMPARE_PINS) $(PINS)/ldec_pins.txt tests/cases/pins/ldec_narrow_bad.txt > $(PINS)/fault.log
+	grep '^FAIL' $(PINS)/fault.log
+	grep -qF 'FAIL south: lit_data[64] at M5' $(PINS)/fault.log
+	grep -qF 'FAIL north order: position' $(PINS)/fault.log
+	@echo "compare_pins refused tests/cases/pins/ldec_narrow_bad.txt"
+
+# ----------------------------------------------------------------------------
 # Clock tree figures
 # ----------------------------------------------------------------------------
 
@@ -241,6 +277,7 @@ check-floorplan-fault: $(LDEC)/2_floorplan.odb $(LDEC)/3_3_place_gp.odb
 	@echo "check_floorplan refused tests/cases/floorplan/north_swapped.txt"
 
 ci-flow: check-floorplan check-floorplan-narrow check-floorplan-fault
+	$(MAKE) --no-print-directory compare-pins compare-pins-fault PIN_STAGE=$(CHECK_STAGE)
 	signoff run signoff/ldec.toml --early $(LDEC)/3_3_place_gp.odb
 	signoff run signoff/ldec_narrow.toml --early $(NARROW)/3_3_place_gp.odb
 
