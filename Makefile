@@ -38,7 +38,7 @@ CHECK_STAGE ?= 3_3_place_gp
 .PHONY: all synth floorplan place place-repair narrow-floorplan narrow-place narrow-place-repair \
         cts grt route gds views signoff narrow-route narrow-gds clock-report scan-shift scan-shift-fault \
         ci-flow check-floorplan check-floorplan-narrow check-floorplan-fault power-sources clean-flow \
-        pins pins-ldec pins-narrow compare-pins compare-pins-fault
+        narrow-views pins pins-ldec pins-narrow compare-pins compare-pins-fault
 
 all: place-repair
 
@@ -142,22 +142,33 @@ narrow-gds: $(NARROW)/6_final.gds
 # Each Liberty view is written in a session of its own, from the functional
 # SDC without its driving cell, which the model would otherwise count into
 # every arc. scan_en is held at 0 there.
-VIEWS       := $(BUILD)/views/ldec
-VIEW         = VIEW_ARGS="-db $(LDEC)/6_final.odb -spef $(LDEC)/6_final.spef -sdc $(VIEWS)/ldec.sdc \
-               -out $(VIEWS) -corner $(1)" openroad -no_splash -no_init -exit -threads 4 scripts/write_views.tcl
+# The cell is ldec in both revisions, so every view keeps the name ldec and
+# the folder tells the revisions apart.
+VIEWS        = $(BUILD)/views/$(1)
+VIEW         = VIEW_ARGS="-db $(2)/6_final.odb -spef $(2)/6_final.spef -sdc $(call VIEWS,$(1))/ldec.sdc \
+               -out $(call VIEWS,$(1)) -corner $(3)" openroad -no_splash -no_init -exit -threads 4 scripts/write_views.tcl \
+               > $(call VIEWS,$(1))/$(3).log 2>&1
+
+define WRITE_VIEWS
+mkdir -p $(call VIEWS,$(1))
+sed -e '/set_driving_cell/d' -e 's/\[info exists ::env(SIGNOFF_MODE)\]/1/' constraints/func.sdc > $(call VIEWS,$(1))/ldec.sdc
+$(call VIEW,$(1),$(2),layout)
+$(call VIEW,$(1),$(2),slow)
+$(call VIEW,$(1),$(2),fast)
+$(call WRITE_PINS,$(2)/6_final.odb,$(call VIEWS,$(1))/ldec_pins.txt)
+cp $(2)/6_final.gds $(call VIEWS,$(1))/ldec.gds
+cp $(2)/6_final.v $(call VIEWS,$(1))/ldec.v
+cp $(2)/6_final.spef $(call VIEWS,$(1))/ldec.spef
+cp constraints/func.sdc $(call VIEWS,$(1))/ldec_func.sdc
+cp constraints/shift.sdc $(call VIEWS,$(1))/ldec_shift.sdc
+ls -l $(call VIEWS,$(1))
+endef
 
 views: $(LDEC)/6_final.gds
-	mkdir -p $(VIEWS)
-	sed -e '/set_driving_cell/d' -e 's/\[info exists ::env(SIGNOFF_MODE)\]/1/' constraints/func.sdc > $(VIEWS)/ldec.sdc
-	$(call VIEW,layout) > $(VIEWS)/layout.log 2>&1
-	$(call VIEW,slow) > $(VIEWS)/slow.log 2>&1
-	$(call VIEW,fast) > $(VIEWS)/fast.log 2>&1
-	cp $(LDEC)/6_final.gds $(VIEWS)/ldec.gds
-	cp $(LDEC)/6_final.v $(VIEWS)/ldec.v
-	cp $(LDEC)/6_final.spef $(VIEWS)/ldec.spef
-	cp constraints/func.sdc $(VIEWS)/ldec_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/ldec_shift.sdc
-	ls -l $(VIEWS)
+	$(call WRITE_VIEWS,ldec,$(LDEC))
+
+narrow-views: $(NARROW)/6_final.gds
+	$(call WRITE_VIEWS,ldec_narrow,$(NARROW))
 
 # ----------------------------------------------------------------------------
 # Pin lists

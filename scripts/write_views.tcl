@@ -20,26 +20,13 @@ read_db [dict get $options -db]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Abstract and pin list
+# Abstract
 # ----------------------------------------------------------------------------
 
+# The pin list is written by write_pins.tcl, the same writer that the
+# comparison of the two revisions reads.
 if {$corner eq "layout"} {
     write_abstract_lef -bloat_occupied_layers $out/ldec.lef
-
-    set dbu  [$block getDbUnitsPerMicron]
-    set file [open $out/ldec_pins.txt w]
-    puts $file [format "%-28s %-7s %-5s %10s %10s" pin dir layer x_um y_um]
-    foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                puts $file [format "%-28s %-7s %-5s %10.3f %10.3f" [$bterm getName] [$bterm getIoType] \
-                    [[$box getTechLayer] getName] \
-                    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-            }
-        }
-    }
-    close $file
     exit
 }
 
