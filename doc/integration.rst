@@ -13,10 +13,112 @@ Block
 
 ldec is a flat hard block with twelve fakeram_256x128 macros inside it. The
 chip carries sixteen copies. Each copy has its own front-end, copy-engine and
-AHB-Lite connections, and no signal passes between copies. Two revisions are
-built from one netlist: ldec, and ldec_narrow, which gives up a strip along
-the north edge. Both keep the same south and west pin coordinates and the same
-north pin order and x positions, so a neighbour's pin plan holds for either.
+AHB-Lite connections, and no signal passes between copies.
+
+Two revisions are built from one frozen netlist and signed off against the
+same limits: ldec, and ldec_narrow, which gives up a strip along the north
+edge to the front end. The cell is named ldec in both, so a chip uses one
+revision or the other, never both. Every port, clock, reset, budget and scan
+chain below holds for either revision unless a difference is stated.
+
+Outlines
+========
+
+The two outlines are compared below. Both cores start 2.16 um inside the die
+on every side, and both keep the die origin at the south-west corner.
+
+================================= ==================== ====================
+item                              ldec                 ldec_narrow
+================================= ==================== ====================
+die                               536.868 x 108.27 um  536.868 x 98.82 um
+die area                          58,127 um2           53,053 um2
+core                              532.548 x 103.95 um  532.548 x 94.5 um
+rows of 0.27 um                   385                  350
+starting utilization              50%                  55%
+rows north of the macro field     17.95 um             8.5 um
+================================= ==================== ====================
+
+The width, the south edge and the macro field at the east end are the same
+in both. The narrowed revision loses rows only along the north edge.
+
+Pins
+====
+
+Placement
+---------
+
+Every signal pin is a shape of its layer's minimum width, 0.2 um long, set
+against the die edge on a routing track. The pin groups are listed below,
+with the span in um over which each group is spread evenly. Spans are
+measured from the die origin, along x on the north and south edges and along
+y on the west edge.
+
+====== ========= ====== ============== ====== ===============================
+edge   group     layer  span (um)      pins   first and last pin
+====== ========= ====== ============== ====== ===============================
+north  fe_end    M5     30 to 46       36     fe_end_valid, fe_end_ready
+north  fe_desc   M5     48 to 88       85     fe_desc_valid, fe_desc_ready[3]
+north  fe_word   M5     92 to 160      136    fe_word_valid, fe_word_ready[3]
+north  fe_table  M5     166 to 236     141    fe_table_valid, fe_table_ready
+south  lit       M5     70 to 140      138    lit_valid, lit_ready
+west   scan      M4     6 to 22        33     scan_en, scan_out[15]
+west   ahb_out   M4     26 to 42       34     ahb_hreadyout, ahb_hrdata[31]
+west   clocks    M4     45 to 51       4      clk, hresetn
+west   ahb_in    M4     54 to 84       60     ahb_hsel, ahb_hready
+====== ========= ====== ============== ====== ===============================
+
+That makes 398 north, 138 south and 131 west pins, 667 in all. The east
+edge has no pins. No north pin lies over the macro field, whose halo starts
+at about 241 um, and every west pin lies below 96.66 um, the north core edge
+of ldec_narrow. The exact coordinates of every pin are in the pin list of
+each revision (section Hand-off views).
+
+Differences between the revisions
+---------------------------------
+
+Only the north pins move, with the edge. Their order, x positions and layer
+are kept, and their centres lie 0.1 um below the die edge (y = 108.17 um in
+ldec, 98.72 um in ldec_narrow). South and west pins keep their exact
+coordinates and layers, so a neighbour's pin plan holds for either revision.
+
+make compare-pins writes the pin list of each revision from its database
+and compares them with scripts/compare_pins.py. It fails if a south, west or
+east pin changes layer or coordinates, if a north pin changes layer or x, if
+the north order differs, if a pin is added or lost, or if any pin sits on
+the east edge. It was run on the floorplan databases (PIN_STAGE=2_floorplan),
+with ldec's from the current flow and ldec_narrow's from commit 7e17c0d,
+whose pin lists and outlines are the current ones. Every check passed for
+all 669 pins, the two supply pins included. It has not been run on the final
+databases yet, because neither revision has been routed from the current
+sources. make compare-pins-fault shows that a list with one south pin
+moved by one M5 track (48 nm) and two north pins exchanged is refused.
+
+Power
+=====
+
+VDD and VSS are block pins on M9, and their shapes are the M9 straps of the
+power mesh. The same 49 VDD and 50 VSS straps stand at the same x positions
+in both revisions, and each runs over the full core height of its outline.
+M8 and M9 carry power only, and the block routes signals on M1 to M7.
+
+The chip's bumps feed the M9 straps. Sign-off assumes one bump every 50 um
+on each rail, at x = 25 + 50k um from the die origin, with the rails in
+alternate rows 25 um apart (VDD at y = 25 and 75 um, VSS at y = 50 and
+100 um). The chip must place the block so that its bumps land there, or the
+IR drop must be analysed again with the actual feed points. The feed points
+that follow from this are listed below.
+
+============ ============== ============== ==================================
+revision     VDD points     VSS points     IR drop
+============ ============== ============== ==================================
+ldec         34 (2 rows)    32 (2 rows)    2.52% (17.6 mV) in run 04
+ldec_narrow  34 (2 rows)    16 (1 row)     not run yet
+============ ============== ============== ==================================
+
+The VSS row at y = 100 um falls outside the 98.82 um die of ldec_narrow, so
+its VSS mesh is fed from one bump row. The IR drop limit of 3% per rail is
+the block's own share, from the bumps to the cells, and the chip budgets the
+drop above the bumps. Each SRAM is taken at 3 mW.
 
 Clocks
 ======
@@ -32,7 +134,8 @@ hclk   4.0 ns     AHB-Lite fabric clock, asynchronous to clk
 
 Every port register is clocked within 53 ps of the block's mean clock
 arrival (5% of the period), and the port budgets in the specification count
-from that mean. In shift mode both clocks run at 100 MHz.
+from that mean. In shift mode both clocks run at 100 MHz. Each revision has
+its own clock tree, so its insertion delay is given by its own Liberty model.
 
 Resets
 ======
@@ -47,8 +150,8 @@ them again after a power-up.
 Ports and timing
 ================
 
-The port budgets are given below. Every port is driven through a BUFx4 and
-loaded with 10 fF at sign-off.
+The port budgets are given below. They are the same for both revisions.
+Every port is driven through a BUFx4 and loaded with 10 fF at sign-off.
 
 =========== ======== =========== ===========================================
 ports       edge     clock       input and output delay
@@ -65,30 +168,76 @@ inside the block, so the copy engine's and the front end's ready must arrive
 within their 430 ps and 400 ps budgets. The AHB address phase reaches
 ahb_hreadyout through a few gates.
 
-Power
-=====
-
-VDD and VSS are on M9. The chip's bumps feed the block's M9 straps, with one
-bump every 50 um on each rail and the two rails in alternate rows. The IR
-drop limit of 3% per rail is the block's own share, from the bumps to the
-cells, and the chip budgets the drop above the bumps. Each SRAM is taken at
-3 mW. M8 and M9 carry power only, and the block routes signals on M1 to M7.
-
 Test
 ====
 
 scan_en, scan_in[15:0] and scan_out[15:0] are on the west edge. Chains 0 to
 14 shift on clk and chain 15 on hclk, and ASAP7's SDFH flip-flops have only
-an inverted output, so the chains invert. The scan report of each revision
-lists every chain's length and polarity. scan_en also opens every clock gate
-and disables every SRAM, so a shift leaves the code tables as they were.
+an inverted output, so the chains invert. ldec_narrow replays the chain order
+of ldec, so both revisions have the same chains. The scan report of each
+revision lists every chain's length and polarity. scan_en also opens every
+clock gate and disables every SRAM, so a shift leaves the code tables as they
+were.
 
 Hand-off views
 ==============
 
-Each revision is handed over as GDS, a LEF abstract, a Liberty timing model
-for each corner, the Verilog netlist, SPEF, the SDC of each mode and the pin
-list. The timing models are written from an SDC without a driving cell, each
-in a session with one corner loaded, so that the fast model keeps the fast
-clock-to-output times. The SRAM models are typical only and derated by 10%
-at sign-off, so figures that rest on them are estimates.
+Contents
+--------
+
+Each revision is handed over in a folder of its own, written by
+make views (build/views/ldec) and make narrow-views
+(build/views/ldec_narrow). Both folders hold the files below, named after
+the cell.
+
+================= ==========================================================
+file              contents
+================= ==========================================================
+ldec.gds          layout
+ldec.lef          abstract, with the occupied layers bloated
+ldec_slow.lib     timing model at SS (0.63 V, 100 C)
+ldec_fast.lib     timing model at FF
+ldec.v            netlist
+ldec.spef         parasitics extracted by the flow
+ldec_func.sdc     functional constraints
+ldec_shift.sdc    scan shift constraints
+ldec_pins.txt     every pin shape with its direction, edge, layer and centre
+================= ==========================================================
+
+Timing models
+-------------
+
+Each model is written in a session with one corner loaded, so that the fast
+model keeps the fast clock-to-output times, and from the functional SDC
+without its driving cell, which the model would otherwise count into every
+arc. scan_en is held at 0. The models carry the clock tree's insertion delay
+from the clock pins.
+
+The fakeram_256x128 Liberty is typical only, and the same typical data is
+read at both corners. Sign-off derates it by 10%, but the data are not a
+corner characterization, so every figure of a path through a macro is an
+estimate. The port arcs should not depend on it, because every input goes
+to a flip-flop before any macro and every output comes from a flip-flop, but
+this has not been checked on a written model.
+
+Checks of each view
+-------------------
+
+The table below gives what each view has been checked against. A view of
+the current sources has not been written for either revision yet, because
+neither has been routed from them. Run 04 wrote ldec's views from commit
+55dd8b4, and its sign-off run covered the files named below.
+
+================= ================================= ===================== ======================
+view              checked against                   ldec                  ldec_narrow
+================= ================================= ===================== ======================
+GDS               sign-off DRC and LVS              run 04, passed        not run
+LEF abstract      nothing yet                       not checked           not checked
+Liberty SS and FF nothing yet                       not checked           not checked
+netlist           sign-off gatesim and equivalence  run 04, passed        not run
+SPEF              nothing yet (sign-off extracts    not checked           not checked
+                  its own parasitics)
+SDC               sign-off sdc, constrained and     run 04, passed        not run
+                  exceptions
+pin list          compare_pins.py against ldec      floorplan, passed     floorplan, passed
+================= ================================= ===================== ======================
