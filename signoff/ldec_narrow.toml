@@ -44,6 +44,61 @@ stage  = "layout"
 reason = "scan flops replace the plain ones after synthesis, and the chains are stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Crossings between clk and hclk
+# ----------------------------------------------------------------------------
+
+# rst_n asserts the core reset synchronizer without a clock and is released
+# through its two flops on clk.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.first_stage", "u_core_reset.reset_out"]
+modes  = ["func"]
+reason = "core reset pin into its own reset synchronizer, asserted asynchronously and released on clk"
+
+# Each reset synchronizer's output enters the other domain through a
+# two-flop synchronizer of its own, so both halves of the register crossing
+# are reset by either reset pin.
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.reset_out", "u_fabric_reset.reset_out"]
+modes  = ["func"]
+reason = "core reset into the hclk side and fabric reset into the clk side of the register crossing, each through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_cdc.request", "u_reg_cdc.acknowledge"]
+reason = "four-phase request level into clk and acknowledge level into hclk, each through two flops"
+
+# The held address and write data load only while request and acknowledge
+# are both low, and the clk side reads them only once the synchronized
+# request has risen.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_cdc.access_write", "u_reg_cdc.access_word", "u_reg_cdc.access_wdata"]
+to     = ["u_regs.access_rdata", "u_regs.counter_clear", "u_regs.scratch", "u_regs.stream_enable"]
+reason = "held access of the register crossing, still from before the request rises until the acknowledge is seen"
+
+# The held read data load before the acknowledge rises, and the hclk side
+# reads them only once the synchronized acknowledge has risen.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_cdc.host_rdata"]
+to     = ["u_ahb.ahb_hrdata"]
+reason = "held read data of the register crossing, still from before the acknowledge rises until the request falls"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+# The slave accepts every burst, protection and lock attribute, and treats
+# SEQ as NONSEQ, so these AHB-Lite inputs drive nothing.
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "burst type, protection and lock change no response of the slave, and htrans[0] only tells SEQ from NONSEQ"
+
+# ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
 
@@ -92,8 +147,10 @@ max    = 53060
 # Power
 # ----------------------------------------------------------------------------
 
-# Feed points, written by scripts/power_sources.tcl
+# The sustained workload run gives the activity. Feed points are written by
+# scripts/power_sources.tcl.
 [power]
+workload = "test=workload"
 sources.VDD = [
     ["M9", 28.960, 25.000],
     ["M9", 18.160, 25.000],
