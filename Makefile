@@ -29,7 +29,7 @@ LDEC        := $(call RESULTS,ldec)
 NARROW      := $(call RESULTS,ldec_narrow)
 
 RTL_FILES    = $(shell jq -r '.files[]' design.json)
-STAGE_HOOKS := flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/eco.tcl
+STAGE_HOOKS := flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/grt_pre.tcl flow/eco.tcl
 HOOKS       := $(filter-out $(STAGE_HOOKS),$(wildcard flow/*.tcl)) $(wildcard flow/pins/*.txt) flow/config.mk \
                constraints/func.sdc
 CHECK        = openroad -no_splash -no_init -exit -threads 1 scripts/check_floorplan.tcl
@@ -100,7 +100,7 @@ $(NARROW)/3_3_place_gp.odb: $(LDEC)/3_3_place_gp.odb
 	$(ORFS) LEVEL=$(call level,$*) do-cts
 
 # Global route is judged before detailed routing starts.
-%/5_1_grt.odb: %/4_cts.odb
+%/5_1_grt.odb: %/4_cts.odb flow/grt_pre.tcl
 	$(ORFS) LEVEL=$(call level,$*) do-5_1_grt
 
 %/5_3_fillcell.odb: %/5_1_grt.odb

@@ -129,6 +129,7 @@ export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
 
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_connect.tcl
 # The violation report is written after every pass (the default is every
 # fifth), so that the first pass's violations can be mapped by class.
