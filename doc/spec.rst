@@ -136,6 +136,37 @@ tree. Every port register's clock arrival must lie within 53 ps of the mean
 (5% of the period), so the tree is balanced over the block's full length. hclk
 drives only the AHB slave and the hclk half of the crossing at the west end.
 
+Clock tree
+----------
+
+clk enters at the west edge and drives one tree of BUFx12 buffers (LVT), built
+with its wires estimated on M5, over 19,496 register clock pins, 15,424 of them
+behind the 221 clock gates that the RTL instantiates. The twelve SRAM clock
+pins are taken off the net before the tree is built and are driven afterwards
+from a buffer beside the nearest leaf buffer, because the tree builder would
+otherwise give them a tree of their own clocked well ahead of the registers.
+After the tree, each clock gate whose port registers arrive more than 15 ps
+ahead of the mean gets a BUFx2 ahead of it, and each leaf net whose slew
+passes 55 ps at SS is split in two.
+
+The targets of the tree are listed below, at SS unless stated.
+
+=============================== ================ ============================================
+figure                          target           reason
+=============================== ================ ============================================
+mean insertion delay of clk     at most 520 ps   OCV charges 5% of the launch and capture
+                                                 branches below their common point, and the
+                                                 C3 budget holds 45 ps for it
+port registers from the mean    within 53 ps     port skew budget, at SS, TT and FF
+SRAM clock pins from the mean   0 to +50 ps      a late macro clock helps C1 and C3, which
+                                                 have the least spare time, and costs C2,
+                                                 which has the most; each ps costs hold at
+                                                 the macro inputs
+clock pin slew at TT            at most 60 ps    clock slew limit
+=============================== ================ ============================================
+
+scripts/clock_report.tcl measures these figures at each corner.
+
 Resets
 ======
 
