@@ -105,6 +105,12 @@ hold the same data and let B be looked up in three candidate trees at once.
 The twelve macros are the only memories. A table write writes its row into
 all three copies of its slot in one cycle.
 
+A row is stored as written, including the entry bits that no entry kind uses
+(14:12 of a literal entry, 14:11 of a link entry). The turn pipeline decodes an
+entry from bit 15 and the fields of its kind alone, so those bits never change
+a decoded literal, whatever the front end writes in them. No port reads the
+pool back, so they cannot be observed at all.
+
 fakeram_256x128 is 16.72 x 84 um with every pin on one long edge, on M4. Its
 Liberty view is typical only (218 ps clock to output, 50 ps setup and hold), so
 timing derates it by 10%. Its model's read data is unknown after a cycle

@@ -94,6 +94,16 @@ def link_entry(sub_bits, base_row):
     return 0x8000 | (sub_bits << 8) | base_row
 
 
+def with_junk(row, rng):
+    """A pool row with random values in the bits that no entry kind uses:
+    14:12 of a literal entry and 14:11 of a link entry."""
+    for j in range(8):
+        entry = (row >> (16 * j)) & 0xFFFF
+        unused = 0x7800 if entry & 0x8000 else 0x7000
+        row |= (rng.getrandbits(16) & unused) << (16 * j)
+    return row
+
+
 def table_rows(bits):
     return max(1, (1 << bits) // 8)
 
@@ -434,6 +444,7 @@ class SlotBuilder:
         self.previous_end = 0
         self.deferred_eos = None
         self.runs = []
+        self.junk = None
 
     # tables
 
@@ -444,7 +455,7 @@ class SlotBuilder:
         """Write every row of tree, the rows of last_rows at the end in that order."""
         order = [row for row in sorted(tree.rows) if row not in last_rows] + list(last_rows)
         for row in order:
-            self.write(row, tree.rows[row])
+            self.write(row, tree.rows[row] if self.junk is None else with_junk(tree.rows[row], self.junk))
         self.trees[tree.value] = tree
 
     def forget(self, tree):
@@ -890,9 +901,12 @@ widened sub-tables, and a pair that names the same rows with root bits 4 and 5.
 The pair decodes alike but has distinct tree values, so it misses. Literals are
 drawn uniformly, so B misses, hits on all three candidates, A root links,
 pending B links and 15-bit codes are frequent. Runs have 1 to 80 literals.
+Every pool row carries random values in the entry bits that no entry kind uses
+(14:12 of a literal entry, 14:11 of a link entry).
 """)
     for slot in case.slots:
         rng = slot.rng
+        slot.junk = random.Random(1300 + slot.number)
         stairs = []
         for root_bits, groups, sizes in STAIRCASES:
             image = TableImage(staircase_code(rng, root_bits, groups), root_bits)
