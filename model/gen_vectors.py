@@ -585,21 +585,31 @@ class SlotBuilder:
 # ----------------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, seed, title, text):
+    """A case file. A compressed case keeps each slot's records together and
+    writes repeated records as copies. STALL_TURNS is checked, as 0, on the
+    stall_free slots, which the bench plays with no stall cause."""
+
+    def __init__(self, name, seed, title, text, compress=False, stall_free=()):
         self.name = name
         self.seed = seed
         self.title = title
         self.text = text
+        self.compress = compress
+        self.stall_free = stall_free
         self.rng = random.Random(seed)
         self.slots = [SlotBuilder(s, random.Random(seed * 1009 + s)) for s in range(model.SLOTS)]
         self.records = []
 
     def barrier(self):
         lists = [slot.expand() for slot in self.slots]
-        for n in range(max(len(records) for records in lists)):
+        if self.compress:
             for records in lists:
-                if n < len(records):
-                    self.records.append(records[n])
+                self.records += records
+        else:
+            for n in range(max(len(records) for records in lists)):
+                for records in lists:
+                    if n < len(records):
+                        self.records.append(records[n])
         self.records.append(model.Record(model.SYNC, 0, 0, 0))
 
     def finish(self):
@@ -618,16 +628,22 @@ class Case:
 
         lines = []
         for index, record in enumerate(self.records):
-            lines.append(record.text())
+            lines.append(record)
             if record.kind == model.DESC:
-                lines += [output.text() for output in result.outputs[index]]
+                lines += result.outputs[index]
             if record.kind == model.SYNC:
                 counters = result.snapshots[index]
                 for s in range(model.SLOTS):
-                    for k in model.CHECKED_COUNTERS:
-                        lines.append(model.Record(model.COUNT, s, k, counters[s][k]).text())
+                    checked = model.CHECKED_COUNTERS
+                    if s in self.stall_free:
+                        checked = sorted(checked + (model.STALL_TURNS,))
+                    for k in checked:
+                        lines.append(model.Record(model.COUNT, s, k, counters[s][k]))
+        if self.compress:
+            lines = model.compress(lines)
+        self.lines = len(lines)
         vec = folder / f"{self.name}.vec"
-        vec.write_text("\n".join(lines) + "\n")
+        vec.write_text("\n".join(record.text() for record in lines) + "\n")
 
         records = model.read_vectors(vec)
         faults, result = model.check(records)
@@ -648,7 +664,7 @@ class Case:
         lines += self.text.strip().split("\n") + [""]
         lines.append(f"Records: {len(records)} in all, "
                      + ", ".join(f"{kinds[name]} {name}" for name in model.KIND_NAMES.values() if name in kinds)
-                     + ".")
+                     + (f", written as {self.lines} lines with copies." if self.compress else "."))
         lines.append("")
         lines.append("Counters at the last SYNC, by slot:")
         lines.append("")
@@ -1316,6 +1332,123 @@ about one word per run start. A SYNC with counters follows the second stream.
 
 
 # ----------------------------------------------------------------------------
+# Case: counters
+# ----------------------------------------------------------------------------
+
+def only_symbol(tree, index, p1, p2):
+    return tree.symbols()[0]
+
+
+def case_counters():
+    case = Case("counters", 18, "every counter across its 16-bit boundary", """
+Every counter runs to just under 2^16 (LITERALS to just under 2^17) in at least
+one slot, stops for a SYNC with counters, and then goes past the boundary.
+Slot 0 decodes with a one-symbol tree whose B always hits, two literals a turn,
+and the bench disables it in mid-run, first until STALL_TURNS is between 0xFF00
+and 0xFFFF and then past 2^16. Its LITERALS passes 2^17 in the third segment,
+after slot 1's has, which decodes alike. Slot 2 sends count-0 descriptors (RUNS
+and ERRORS to 0xFF80). Slot 3 decodes with a tree of four 2-bit codes behind
+root bits 1, so that every literal passes a link entry and ends its turn
+(SECOND_LEVEL to 0xFFC0), and then with one-symbol trees whose bytes select
+the next of four trees, so that every B misses (B_MISSES to 0xFFBF). Repeated
+words, literal words and count-0 descriptors are written as copies. Played at
+full rate, slots 1, 2 and 3 have no stall cause, so their STALL_TURNS is
+checked as 0.
+""", compress=True, stall_free=(1, 2, 3))
+
+    def hit_slot(slot):
+        tree = Tree(slot.pool, TableImage(PrefixCode({slot.rng.getrandbits(8): 0}), 0))
+        slot.install(tree)
+        for block_type in range(4):
+            slot.assign_all(block_type, [tree])
+        slot.flush_map()
+
+    def hit_run(slot, count):
+        slot.open_stream()
+        slot.run(0, model.LSB6, 0, 0, count, only_symbol)
+        slot.close_stream()
+
+    first, second, third, fourth = case.slots
+    hit_slot(first)
+    hit_slot(second)
+
+    # slot 2: a table that count-0 runs never read
+    hit_slot(third)
+
+    def zero_runs(count):
+        third.open_stream()
+        for _ in range(count):
+            record = model.desc_record(third.number, 0, 0, 0, model.LSB6, 0x5A, 0xA5)
+            third.items.append(record)
+            third.runs.append((record, [], 0))
+        third.close_stream()
+
+    # slot 3: block type 0 with four 2-bit codes behind root bits 1, block
+    # type 1 with four one-symbol trees in a cycle
+    rng = fourth.rng
+    code = PrefixCode(dict.fromkeys(rng.sample(range(256), 4), 2))
+    linked = Tree(fourth.pool, TableImage(code, 1))
+    fourth.install(linked)
+    fourth.assign_all(0, [linked])
+    order = linked.symbols()
+    symbols = []
+    while len(symbols) < 4:
+        byte = rng.getrandbits(8)
+        if all((byte ^ other) & 0x3F for other in symbols):
+            symbols.append(byte)
+    cycle = [Tree(fourth.pool, TableImage(PrefixCode({symbol: 0}), 0)) for symbol in symbols]
+    for tree in cycle:
+        fourth.install(tree)
+    fourth.assign_all(1, cycle[:1])
+    for n in range(4):
+        fourth.assign(1, symbols[n] & 0x3F, cycle[(n + 1) % 4])
+    fourth.assign_all(2, [linked])
+    fourth.assign_all(3, [linked])
+    fourth.flush_map()
+
+    def linked_run(count):
+        fourth.open_stream()
+        fourth.run(0, model.LSB6, 0, 0, count, lambda tree, index, p1, p2: order[index % 4])
+        fourth.close_stream()
+
+    def missing_run(count):
+        fourth.open_stream()
+        fourth.run(1, model.LSB6, symbols[3], 0, count, only_symbol)
+        fourth.close_stream()
+
+    hit_run(first, 0x1FE00)
+    hit_run(second, 0x1FF80)
+    zero_runs(0xFF80)
+    linked_run(0xFFC0)
+    missing_run(0xFFC0)
+    case.barrier()
+    hit_run(first, 0x180)
+    hit_run(second, 0x100)
+    zero_runs(0xC0)
+    linked_run(0x80)
+    missing_run(0x81)
+    case.barrier()
+    hit_run(first, 0x100)
+    case.finish()
+
+    def aim(stats, result):
+        marks = sorted(result.snapshots)
+        wanted = [{(0, model.LITERALS): 0x1FE00, (1, model.LITERALS): 0x1FF80, (2, model.RUNS): 0xFF80,
+                   (2, model.ERRORS): 0xFF80, (3, model.SECOND_LEVEL): 0xFFC0, (3, model.B_MISSES): 0xFFBF},
+                  {(0, model.LITERALS): 0x1FF80, (1, model.LITERALS): 0x20080, (2, model.RUNS): 0x10040,
+                   (2, model.ERRORS): 0x10040, (3, model.SECOND_LEVEL): 0x10040, (3, model.B_MISSES): 0x1003F,
+                   (3, model.LITERALS): 0x20081},
+                  {(0, model.LITERALS): 0x20080}]
+        for mark, goals in zip(marks, wanted):
+            for (s, k), value in goals.items():
+                if result.snapshots[mark][s][k] != value:
+                    raise AssertionError(f"counters: slot {s} {model.COUNTER_NAMES[k]} is "
+                                         f"{result.snapshots[mark][s][k]:#x}, planned {value:#x}")
+        return stats.get("b_misses") and stats.get("a_root_links")
+    return case, aim
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1329,6 +1462,7 @@ CASES = {
     "random_2":   lambda: case_random(2),
     "short_runs": case_short_runs,
     "starts":     case_starts,
+    "counters":   case_counters,
 }
 
 

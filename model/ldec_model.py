@@ -40,6 +40,12 @@ ERRORS       = 5
 COUNTER_NAMES    = ("LITERALS", "RUNS", "B_MISSES", "SECOND_LEVEL", "STALL_TURNS", "ERRORS")
 CHECKED_COUNTERS = (LITERALS, RUNS, B_MISSES, SECOND_LEVEL, ERRORS)
 
+# Aux bits 25:8 of a WORD, DESC or LIT record give the number of further
+# copies that the record stands for. A DESC record's copies repeat it together
+# with the LIT and END records that follow it.
+COPY_SHIFT = 8
+COPY_LIMIT = (1 << 18) - 1
+
 SLOTS       = 4
 POOL_ROWS   = 256
 MAP_ROWS    = 32
@@ -71,6 +77,14 @@ class Record:
 
     def name(self):
         return KIND_NAMES.get(self.kind, str(self.kind))
+
+    def copies(self):
+        return self.aux >> COPY_SHIFT if self.kind in (WORD, DESC, LIT) else 0
+
+    def single(self):
+        if not self.copies():
+            return self
+        return Record(self.kind, self.slot, self.aux & ((1 << COPY_SHIFT) - 1), self.data, self.line)
 
 
 @dataclass
@@ -128,17 +142,19 @@ def parse_record(text, line):
         if not condition:
             raise VectorError(f"line {line}: {record.name()} record: {message}")
 
+    flags = aux & ((1 << COPY_SHIFT) - 1)
     if kind == TABLE:
         require(aux >> 9 == 0, "aux above the row number is not zero")
     elif kind == WORD:
-        require(aux >> 1 == 0, "aux above the last flag is not zero")
+        require(flags >> 1 == 0, "aux between the last flag and the copies is not zero")
     elif kind == DESC:
-        require(aux >> 1 == 0, "aux above the eos flag is not zero")
+        require(flags >> 1 == 0, "aux between the eos flag and the copies is not zero")
+        require(not (aux & 1 and aux >> COPY_SHIFT), "an end-of-stream descriptor has copies")
         if not aux & 1:
             require(data & ~DESC_FIELD_MASK == 0, "bits outside the descriptor fields are set")
     elif kind == LIT:
         count = aux & 0x1F
-        require(aux >> 6 == 0, "aux above the last flag is not zero")
+        require(flags >> 6 == 0, "aux between the last flag and the copies is not zero")
         require(1 <= count <= 16, f"count {count} outside 1 to 16")
         require(data >> (8 * count) == 0, "bytes at or above count are not zero")
     elif kind == END:
@@ -146,7 +162,7 @@ def parse_record(text, line):
         require(data >> 32 == 0, "data above fe_end_bit is not zero")
     elif kind == COUNT:
         require(aux >> 3 == 0, "aux above the counter number is not zero")
-        require(aux in CHECKED_COUNTERS, f"counter {aux} is not one of 0, 1, 2, 3, 5")
+        require(aux <= ERRORS, f"counter {aux} is not one of 0 to 5")
         require(data >> 32 == 0, "data above the counter value is not zero")
     elif kind in (SYNC, STOP):
         require(record.slot == 0 and aux == 0 and data == 0, "fields are not zero")
@@ -166,7 +182,68 @@ def read_vectors(path):
     stops = [r for r in records if r.kind == STOP]
     if not records or records[-1].kind != STOP or len(stops) != 1:
         raise VectorError(f"{path}: the case must end with exactly one STOP record")
-    return records
+    return expand(records)
+
+
+def expand(records):
+    """The records with every copy written out."""
+    result = []
+    n = 0
+    while n < len(records):
+        record = records[n]
+        n += 1
+        if record.kind != DESC:
+            result += [record.single()] * (record.copies() + 1)
+            continue
+        group = [record.single()]
+        while n < len(records) and records[n].kind in (LIT, END) and records[n].slot == record.slot:
+            group += [records[n].single()] * (records[n].copies() + 1)
+            n += 1
+        result += group * (record.copies() + 1)
+    return result
+
+
+def compress(records):
+    """The inverse of expand: runs of equal WORD records, equal LIT records
+    within a run and equal run descriptors with their outputs become copies."""
+    units = []
+    n = 0
+    while n < len(records):
+        unit = [records[n]]
+        n += 1
+        if unit[0].kind == DESC:
+            while n < len(records) and records[n].kind in (LIT, END) and records[n].slot == unit[0].slot:
+                unit.append(records[n])
+                n += 1
+        units.append(unit)
+
+    def key(unit):
+        return tuple(record.text() for record in unit)
+
+    result = []
+    previous = None
+    for unit in units:
+        head = unit[0]
+        mergeable = head.kind == WORD or (head.kind == DESC and not head.aux & 1)
+        if mergeable and previous is not None and key(unit) == previous[0] and previous[1] < COPY_LIMIT:
+            previous[1] += 1
+            result[previous[2]].aux = (result[previous[2]].aux & ((1 << COPY_SHIFT) - 1)) | previous[1] << COPY_SHIFT
+            continue
+        position = len(result)
+        packed = [Record(r.kind, r.slot, r.aux, r.data) for r in unit]
+        if head.kind == DESC:
+            outputs = []
+            for record in packed[1:]:
+                last = outputs[-1] if outputs else None
+                if (record.kind == LIT and last is not None and last.kind == LIT
+                        and last.single().text() == record.text() and last.copies() < COPY_LIMIT):
+                    last.aux += 1 << COPY_SHIFT
+                else:
+                    outputs.append(record)
+            packed = packed[:1] + outputs
+        result += packed
+        previous = [key(unit), 0, position] if mergeable else None
+    return result
 
 
 # ----------------------------------------------------------------------------
@@ -274,6 +351,7 @@ class Slot:
         self.stats = {}
         self.contexts = set()
 
+    # STALL_TURNS stays 0: the model takes every input and output at once.
     def count(self, counter):
         self.counters[counter] = (self.counters[counter] + 1) & MASK_32
 
