@@ -8,14 +8,20 @@ module ldec_tb;
   // Constants
   // ==========================================================================
 
-  localparam int MAX_RECORDS      = 65536;
-  localparam int STALL_CYCLES     = 6000;
-  localparam int WORD_HOLD_CYCLES = 12;
-  localparam int AHB_WAIT_LIMIT   = 400;
-  localparam int ERROR_LIMIT      = 20;
-  localparam real HCLK_PERIOD_NS  = 4.0;
-  localparam real HCLK_OFFSET_NS  = 1.37;
-  localparam real WATCHDOG_NS     = 400000.0;
+  localparam int MAX_RECORDS        = 65536;
+  localparam int STALL_CYCLES       = 6000;
+  localparam int WORD_HOLD_CYCLES   = 12;
+  localparam int STRETCH_LOW_CYCLES = 64;
+  localparam int AHB_WAIT_LIMIT     = 400;
+  localparam int ERROR_LIMIT        = 20;
+  localparam real HCLK_PERIOD_NS    = 4.0;
+  localparam real HCLK_OFFSET_NS    = 1.37;
+  localparam real WATCHDOG_NS       = 400000.0;
+  localparam real LONG_WATCHDOG_NS  = 900000.0;
+
+  // Input buffer depth of the plan, and the descriptor queue
+  localparam int INPUT_DEPTH = 2;
+  localparam int DESC_DEPTH  = 2;
 
   localparam logic [3:0] KIND_TABLE = 4'd1;
   localparam logic [3:0] KIND_WORD  = 4'd2;
@@ -281,6 +287,7 @@ module ldec_tb;
   int           case_position;
   int           case_stop;
   bit           skip_tables;
+  bit           skip_counts;
 
   int unsigned  word_queue    [4][$];
   int unsigned  control_queue [4][$];
@@ -311,6 +318,34 @@ module ldec_tb;
   longint       end_cycle;
   int           lit_back_to_back;
   int           end_back_to_back;
+  longint       word_cycle;
+  longint       desc_cycle;
+  int           word_slot;
+  int           desc_slot;
+  int           word_back_to_back;
+  int           desc_back_to_back;
+  int           word_same_slot;
+  int           desc_same_slot;
+
+  // Room that each slot surely has, from the last core reset or idle STATUS
+  // less the transfers since
+  int           word_room      [4];
+  int           desc_room      [4];
+  bit           word_again     [4];
+  bit           desc_again     [4];
+  int           word_transfers [4];
+  int           desc_transfers [4];
+
+  // Round robin of lit (0) and fe_end (1): slots known to wait when the
+  // port's ready rises after a long stretch low, and the transfers since
+  int           stretch_port;
+  bit           stretch_low;
+  int           stretch_left;
+  bit           rr_armed  [2][4];
+  int           rr_passed [2][4];
+  int           rr_arms   [2];
+  int           rr_full   [2];
+  longint       run_accept_cycle [4][$];
 
   // Meetings of table rows with descriptors and run ends of one slot
   int           table_desc_same;
@@ -337,6 +372,13 @@ module ldec_tb;
   function automatic logic [25:0]  record_aux (input int i); return records[i][153:128]; endfunction
   function automatic logic [127:0] record_data(input int i); return records[i][127:0];   endfunction
 
+  // Further copies that a WORD, DESC or LIT record stands for
+  function automatic int record_copies(input int i);
+    if (record_kind(i) == KIND_WORD || record_kind(i) == KIND_DESC || record_kind(i) == KIND_LIT)
+      return int'(record_aux(i)[25:8]);
+    return 0;
+  endfunction
+
   function automatic string record_place(input int i);
     return $sformatf("%s.vec line %0d", case_name, i + 1);
   endfunction
@@ -350,6 +392,9 @@ module ldec_tb;
     int    final_word  [4];
     bit    after_sync;
     int    slot;
+    int    group_slot;
+    int    group_copies;
+    int    times;
 
     case_name = name;
     path      = $sformatf("%s/%s.vec", case_folder, name);
@@ -364,8 +409,10 @@ module ldec_tb;
       records[i] = '0;
     $readmemh(path, records);
 
-    case_stop = -1;
-    after_sync = 1'b0;
+    case_stop    = -1;
+    after_sync   = 1'b0;
+    group_slot   = -1;
+    group_copies = 0;
     for (int s = 0; s < 4; s++) begin
       literal_words[s] = 0;
       literal_total[s] = 0;
@@ -384,7 +431,7 @@ module ldec_tb;
         KIND_COUNT: begin
           if (!after_sync)
             fail($sformatf("%s: COUNT record not preceded by SYNC", record_place(i)));
-          if (record_aux(i)[2:0] == 3'd4 || record_aux(i)[2:0] > 3'd5)
+          if (record_aux(i)[2:0] > 3'd5)
             fail($sformatf("%s: COUNT of counter %0d", record_place(i), record_aux(i)[2:0]));
         end
         KIND_STOP: case_stop = i;
@@ -398,22 +445,32 @@ module ldec_tb;
         end
       endcase
 
+      // A DESC record's copies repeat the LIT and END records right after it
       slot = record_slot(i);
+      if (record_kind(i) == KIND_DESC) begin
+        group_slot   = slot;
+        group_copies = record_copies(i);
+      end else if (!((record_kind(i) == KIND_LIT || record_kind(i) == KIND_END) && slot == group_slot)) begin
+        group_slot   = -1;
+        group_copies = 0;
+      end
+      times = (record_copies(i) + 1) * (record_kind(i) == KIND_DESC ? 1 : group_copies + 1);
+
       if (record_kind(i) == KIND_LIT) begin
         if (record_aux(i)[4:0] == 5'd0 || record_aux(i)[4:0] > 5'd16)
           fail($sformatf("%s: LIT record with count %0d", record_place(i), record_aux(i)[4:0]));
         if (literal_first[slot] < 0)
           literal_first[slot] = i;
         literal_final[slot] = i;
-        literal_words[slot]++;
-        literal_total[slot] += record_aux(i)[4:0];
+        literal_words[slot] += times;
+        literal_total[slot] += times * record_aux(i)[4:0];
       end
       if (record_kind(i) == KIND_DESC && record_aux(i)[0])
-        eos_count[slot]++;
+        eos_count[slot] += times;
       if (record_kind(i) == KIND_WORD) begin
         final_word[slot] = i;
         if (record_aux(i)[0])
-          last_count[slot]++;
+          last_count[slot] += times;
       end
     end
 
@@ -438,12 +495,28 @@ module ldec_tb;
 
     count_list.delete();
     for (i = case_position; i < case_stop; i++) begin
+      int s;
+      int last;
+      s = record_slot(i);
       case (record_kind(i))
-        KIND_TABLE: if (!skip_tables) control_queue[record_slot(i)].push_back(i);
-        KIND_DESC:  control_queue[record_slot(i)].push_back(i);
-        KIND_WORD:  word_queue[record_slot(i)].push_back(i);
-        KIND_LIT:   literal_queue[record_slot(i)].push_back(i);
-        KIND_END:   end_queue[record_slot(i)].push_back(i);
+        KIND_TABLE: if (!skip_tables) control_queue[s].push_back(i);
+        KIND_WORD:  repeat (record_copies(i) + 1) word_queue[s].push_back(i);
+        KIND_DESC: begin
+          last = i;
+          while (last + 1 < case_stop && record_slot(last + 1) == 2'(s) &&
+                 (record_kind(last + 1) == KIND_LIT || record_kind(last + 1) == KIND_END))
+            last++;
+          repeat (record_copies(i) + 1) begin
+            control_queue[s].push_back(i);
+            for (int j = i + 1; j <= last; j++)
+              repeat (record_copies(j) + 1)
+                if (record_kind(j) == KIND_LIT)
+                  literal_queue[s].push_back(j);
+                else
+                  end_queue[s].push_back(j);
+          end
+          i = last;
+        end
         default: ;
       endcase
       if (record_kind(i) == KIND_SYNC)
@@ -489,6 +562,9 @@ module ldec_tb;
       after_table[s]        = 1'b0;
       table_taken_cycle[s]  = -10;
       slot_moved_cycle[s]   = cycle;
+      run_accept_cycle[s].delete();
+      rr_armed[0][s]        = 1'b0;
+      rr_armed[1][s]        = 1'b0;
     end
     count_list.delete();
     transfer_cycle.delete();
@@ -497,6 +573,14 @@ module ldec_tb;
     end_cycle        = -10;
     lit_back_to_back = 0;
     end_back_to_back = 0;
+    word_cycle       = -10;
+    desc_cycle       = -10;
+    word_back_to_back = 0;
+    desc_back_to_back = 0;
+    word_same_slot   = 0;
+    desc_same_slot   = 0;
+    rr_arms          = '{0, 0};
+    rr_full          = '{0, 0};
   endtask
 
   // ==========================================================================
@@ -573,7 +657,67 @@ module ldec_tb;
     end
   endtask
 
+  // A port waiting on slots with words or run ends ready must serve each of
+  // them within four transfers
+  function automatic void arm_round_robin(input int port);
+    int waiting;
+    waiting = 0;
+    for (int s = 0; s < 4; s++) begin
+      bit ready_known;
+      if (port == 0)
+        ready_known = literal_received[s] >= 1 && literal_queue[s].size() >= 2;
+      else
+        ready_known = run_accept_cycle[s].size() != 0 && cycle - run_accept_cycle[s][0] >= STRETCH_LOW_CYCLES;
+      if (ready_known)
+        waiting++;
+      if (ready_known && !rr_armed[port][s]) begin
+        rr_armed[port][s]  = 1'b1;
+        rr_passed[port][s] = 0;
+        rr_arms[port]++;
+      end
+    end
+    if (waiting == 4)
+      rr_full[port]++;
+  endfunction
+
+  task automatic round_robin_step(input int port, input int served);
+    string port_name;
+    string item;
+    port_name = "lit";
+    item      = "word";
+    if (port == 1) begin
+      port_name = "fe_end";
+      item      = "run end";
+    end
+    for (int s = 0; s < 4; s++)
+      if (rr_armed[port][s]) begin
+        if (s == served)
+          rr_armed[port][s] = 1'b0;
+        else begin
+          rr_passed[port][s]++;
+          if (rr_passed[port][s] >= 4) begin
+            fail($sformatf("%s: slot %0d had a %s ready and was not served within four transfers",
+                           port_name, s, item));
+            rr_armed[port][s] = 1'b0;
+          end
+        end
+      end
+  endtask
+
   task automatic choose_readiness();
+    // Stretches of STRETCH_LOW_CYCLES with lit_ready or fe_end_ready low
+    if (stretch_port != 0) begin
+      if (stretch_left <= 0) begin
+        stretch_low  = !stretch_low;
+        stretch_left = stretch_low ? STRETCH_LOW_CYCLES : 1 + int'(next_random() % 8);
+        if (!stretch_low)
+          arm_round_robin(stretch_port - 1);
+      end
+      stretch_left--;
+      lit_ready    = stretch_port != 1 || !stretch_low;
+      fe_end_ready = stretch_port != 2 || !stretch_low;
+      return;
+    end
     if (phased_ready) begin
       if (phase_left <= 0) begin
         case (next_random() % 6)
@@ -713,7 +857,7 @@ module ldec_tb;
       fail($sformatf("slot %0d: literal word differs from %s: got count %0d last %b data %h, expected count %0d last %b data %h",
                      s, record_place(i), lit_count, lit_last, lit_data,
                      record_aux(i)[4:0], record_aux(i)[5], record_data(i)));
-    if (i == literal_first[s])
+    if (i == literal_first[s] && first_word_cycle[s] < 0)
       first_word_cycle[s] = cycle;
     if (i == literal_final[s])
       final_word_cycle[s] = cycle;
@@ -774,6 +918,8 @@ module ldec_tb;
         fail("word offered when rst_n fell withdrawn before the next edge");
       lit_at_fall      = 1'b0;
       end_at_fall      = 1'b0;
+      word_room        = '{default: INPUT_DEPTH};
+      desc_room        = '{default: DESC_DEPTH};
       reset_low_edges  = reset_low_edges + 1;
       edges_since_rise = 0;
       reset_seen       = 1'b1;
@@ -797,6 +943,19 @@ module ldec_tb;
         fail($sformatf("valid unknown (lit %b, fe_end %b)", lit_valid, fe_end_valid));
     end
 
+    // A slot with room left after a transfer takes another in the next cycle
+    if (core_live)
+      for (int s = 0; s < 4; s++) begin
+        if (word_again[s] && fe_word_ready[s] !== 1'b1)
+          fail($sformatf("fe_word: slot %0d refused a word in the cycle after a transfer, with room for %0d more",
+                         s, word_room[s]));
+        if (desc_again[s] && fe_desc_ready[s] !== 1'b1)
+          fail($sformatf("fe_desc: slot %0d refused a descriptor in the cycle after a transfer, with room for %0d more",
+                         s, desc_room[s]));
+      end
+    word_again = '{default: 1'b0};
+    desc_again = '{default: 1'b0};
+
     // Inputs taken, the table row ahead of a descriptor of the same cycle
     if (fe_table_valid && fe_table_ready === 1'b1) begin
       table_taken_cycle[table_offer_slot] = cycle;
@@ -817,8 +976,20 @@ module ldec_tb;
         table_desc_next++;
       take_input("fe_desc", desc_offer, fe_desc_stream, 0);
       slot_moved_cycle[fe_desc_stream] = cycle;
-      if (!fe_desc_eos)
+      desc_transfers[fe_desc_stream]++;
+      desc_room[fe_desc_stream]--;
+      desc_again[fe_desc_stream] = desc_room[fe_desc_stream] > 0;
+      if (desc_cycle == cycle - 1) begin
+        desc_back_to_back++;
+        if (desc_slot == int'(fe_desc_stream))
+          desc_same_slot++;
+      end
+      desc_cycle = cycle;
+      desc_slot  = fe_desc_stream;
+      if (!fe_desc_eos) begin
         run_descs_accepted[fe_desc_stream]++;
+        run_accept_cycle[fe_desc_stream].push_back(cycle);
+      end
       if (after_table[fe_desc_stream])
         desc_boundaries[fe_desc_stream]++;
       after_table[fe_desc_stream] = 1'b0;
@@ -828,6 +999,16 @@ module ldec_tb;
     if (fe_word_valid && fe_word_ready[fe_word_stream] === 1'b1) begin
       take_input("fe_word", word_offer, fe_word_stream, 0);
       slot_moved_cycle[fe_word_stream] = cycle;
+      word_transfers[fe_word_stream]++;
+      word_room[fe_word_stream]--;
+      word_again[fe_word_stream] = word_room[fe_word_stream] > 0;
+      if (word_cycle == cycle - 1) begin
+        word_back_to_back++;
+        if (word_slot == int'(fe_word_stream))
+          word_same_slot++;
+      end
+      word_cycle = cycle;
+      word_slot  = fe_word_stream;
       word_offer    = -1;
       last_progress = cycle;
     end
@@ -835,6 +1016,7 @@ module ldec_tb;
     // Outputs taken
     if (reset_acted && lit_valid === 1'b1 && lit_ready) begin
       check_literal(lit_stream);
+      round_robin_step(0, lit_stream);
       slot_moved_cycle[lit_stream] = cycle;
       if (lit_cycle == cycle - 1)
         lit_back_to_back++;
@@ -843,6 +1025,9 @@ module ldec_tb;
     end
     if (reset_acted && fe_end_valid === 1'b1 && fe_end_ready) begin
       check_end(fe_end_stream);
+      round_robin_step(1, fe_end_stream);
+      if (run_accept_cycle[fe_end_stream].size() != 0)
+        void'(run_accept_cycle[fe_end_stream].pop_front());
       slot_moved_cycle[fe_end_stream] = cycle;
       if (end_cycle == cycle - 1)
         end_back_to_back++;
@@ -910,6 +1095,8 @@ module ldec_tb;
   logic [31:0]  ahb_read_data   [int];
   realtime      ahb_accept_time [int];
   realtime      ahb_finish_time [int];
+  longint       ahb_accept_cycle [int];
+  longint       ahb_finish_cycle [int];
 
   // Bus: ldec in its data phase, another slave with its own wait states, or
   // the default slave, which is always ready.
@@ -950,10 +1137,13 @@ module ldec_tb;
       if (data_busy) begin
         ahb_response[data_request.id]    = !data_request.sel ? RESP_OKAY : ahb_hresp ? RESP_ERROR : RESP_OKAY;
         ahb_read_data[data_request.id]   = ahb_hrdata;
-        ahb_finish_time[data_request.id] = $realtime;
+        ahb_finish_time[data_request.id]  = $realtime;
+        ahb_finish_cycle[data_request.id] = cycle;
       end
-      if (address_busy)
-        ahb_accept_time[address_request.id] = $realtime;
+      if (address_busy) begin
+        ahb_accept_time[address_request.id]  = $realtime;
+        ahb_accept_cycle[address_request.id] = cycle;
+      end
       bus_advance = 1'b1;
     end
   end
@@ -1149,7 +1339,25 @@ module ldec_tb;
     end
   endtask
 
+  // STATUS, and the room of every slot whose buffer or descriptor queue it
+  // shows empty. Transfers since the read was posted are taken off.
+  task automatic read_status(output logic [31:0] status);
+    int words_before [4];
+    int descs_before [4];
+    words_before = word_transfers;
+    descs_before = desc_transfers;
+    read_value(ADDR_STATUS, status);
+    for (int s = 0; s < 4; s++) begin
+      if (!status[8 + s] && word_room[s] < INPUT_DEPTH - (word_transfers[s] - words_before[s]))
+        word_room[s] = INPUT_DEPTH - (word_transfers[s] - words_before[s]);
+      if (!status[4 + s] && desc_room[s] < DESC_DEPTH - (desc_transfers[s] - descs_before[s]))
+        desc_room[s] = DESC_DEPTH - (desc_transfers[s] - descs_before[s]);
+    end
+  endtask
+
   task automatic check_counts();
+    logic [31:0] status;
+    read_status(status);
     for (int n = 0; n < count_list.size(); n++) begin
       int i;
       int s;
@@ -1178,7 +1386,7 @@ module ldec_tb;
     logic [31:0] mask;
     mask = idle_status_mask();
     for (int attempt = 0; attempt < 8; attempt++) begin
-      read_value(ADDR_STATUS, status);
+      read_status(status);
       if ((status & mask) == 32'h0)
         return;
       repeat (16) @(posedge clk);
@@ -1200,7 +1408,8 @@ module ldec_tb;
         return;
       if (at_sync) begin
         repeat (8) @(posedge clk);
-        check_counts();
+        if (!skip_counts)
+          check_counts();
       end
     end while (at_sync && !case_abort);
 
@@ -1332,10 +1541,10 @@ module ldec_tb;
           @(posedge clk);
         while (total_received() < total_words() / 3);
         profile_random(25);
-        $display("short_runs: random readiness from cycle %0d, consecutive transfers so far on lit %0d, fe_end %0d",
-                 cycle, lit_back_to_back, end_back_to_back);
-        if (lit_back_to_back == 0 || end_back_to_back == 0)
-          fail("short_runs: lit or fe_end never took words in consecutive cycles at full rate");
+        $display("short_runs: random readiness from cycle %0d, consecutive transfers so far on lit %0d, fe_end %0d, fe_word %0d, fe_desc %0d",
+                 cycle, lit_back_to_back, end_back_to_back, word_back_to_back, desc_back_to_back);
+        if (lit_back_to_back == 0 || end_back_to_back == 0 || word_back_to_back == 0 || desc_back_to_back == 0)
+          fail("short_runs: a port never took transfers in consecutive cycles at full rate");
       end
     join
     // Again under random readiness, with a core reset while a run end waits
@@ -1359,6 +1568,25 @@ module ldec_tb;
 
     profile_random(40);
     run_case("random_1");
+
+    // Long stretches with lit_ready low, then with fe_end_ready low
+    profile_full_rate();
+    stretch_port = 1;
+    write_expect(ADDR_CLEAR, 32'hF);
+    run_case("workload");
+    report_round_robin("lit", 0);
+    stretch_port = 2;
+    write_expect(ADDR_CLEAR, 32'hF);
+    run_case("short_runs");
+    report_round_robin("fe_end", 1);
+    stretch_port = 0;
+  endtask
+
+  task automatic report_round_robin(input string port_name, input int port);
+    $display("%s: %0d slots armed when %s ready rose, all four at %0d rises",
+             case_name, rr_arms[port], port_name, rr_full[port]);
+    if (rr_full[port] == 0)
+      fail($sformatf("%s: %s ready never rose with every slot known to wait", case_name, port_name));
   endtask
 
   bit case_finished;
@@ -1611,6 +1839,136 @@ module ldec_tb;
       fail("slot 1 did not restart when enabled again");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Counters past 2^16
+  // --------------------------------------------------------------------------
+
+  // Slot 0 of the counters case is disabled in mid-run for a given number of
+  // turns, in its first run of 8,160 literal words and in its second.
+  localparam int STALL_SLOT  = 0;
+  localparam int STALL_WORDS = 8160;
+
+  // Bounds on the turns skipped: from the enabling write's address phase back
+  // to the disabling write's response, and from the enabling write's response
+  // back to the disabling write's address phase, one turn either side.
+  task automatic hold_off(input int run, input int turns, inout longint low, inout longint high);
+    int          id;
+    int          response;
+    logic [31:0] data;
+    longint      off_start;
+    longint      off_done;
+
+    do
+      @(posedge clk);
+    while (literal_received[STALL_SLOT] < run * STALL_WORDS + 4);
+    id = ahb_post(1'b1, ADDR_CONTROL, 32'hF & ~(32'h1 << STALL_SLOT));
+    ahb_wait(id, response, data);
+    if (response != RESP_OKAY)
+      fail($sformatf("counters: write of CONTROL got response %0d", response));
+    off_start = ahb_accept_cycle[id];
+    off_done  = ahb_finish_cycle[id];
+    repeat (4 * turns) @(posedge clk);
+
+    id = ahb_post(1'b1, ADDR_CONTROL, 32'hF);
+    ahb_wait(id, response, data);
+    if (response != RESP_OKAY)
+      fail($sformatf("counters: write of CONTROL got response %0d", response));
+    low  = low + (ahb_accept_cycle[id] - off_done) / 4 - 1;
+    high = high + (ahb_finish_cycle[id] - off_start + 3) / 4 + 1;
+
+    do
+      @(posedge clk);
+    while (ends_received[STALL_SLOT] < run + 1);
+    repeat (16) @(posedge clk);
+  endtask
+
+  task automatic hold_off_stall_slot();
+    longint      low;
+    longint      high;
+    logic [31:0] stall;
+
+    low  = 0;
+    high = 0;
+    hold_off(0, 'hFF80, low, high);
+    read_value(counter_address(STALL_SLOT, 4), stall);
+    $display("counters: STALL_TURNS of slot %0d %h, bounds %h to %h", STALL_SLOT, stall, low, high);
+    if (low < 'hFF00 || high > 'hFFFF)
+      fail("counters: the first hold-off does not leave STALL_TURNS between 0xFF00 and 0xFFFF");
+    if (stall < low || stall > high)
+      fail($sformatf("counters: STALL_TURNS of slot %0d is %h, expected %h to %h", STALL_SLOT, stall, low, high));
+
+    hold_off(1, 'hC0, low, high);
+    read_value(counter_address(STALL_SLOT, 4), stall);
+    $display("counters: STALL_TURNS of slot %0d %h, bounds %h to %h", STALL_SLOT, stall, low, high);
+    if (low <= 'hFFFF)
+      fail("counters: the second hold-off does not take STALL_TURNS past 2^16");
+    if (stall < low || stall > high)
+      fail($sformatf("counters: STALL_TURNS of slot %0d is %h, expected %h to %h", STALL_SLOT, stall, low, high));
+  endtask
+
+  task automatic test_counter_boundaries();
+    write_expect(ADDR_CLEAR, 32'hF);
+    profile_full_rate();
+    fork
+      run_case("counters");
+      hold_off_stall_slot();
+    join
+    $display("counters: transfers in consecutive cycles to one slot on fe_word %0d, fe_desc %0d",
+             word_same_slot, desc_same_slot);
+    if (word_same_slot == 0 || desc_same_slot == 0)
+      fail("counters: fe_word or fe_desc never took two transfers of one slot in consecutive cycles");
+  endtask
+
+  // Every slot retires two literals in each of its turns, and the turns are
+  // staggered by a cycle, so every core cycle carries a LITERALS event and the
+  // clear meets one whenever it acts. The clear must act after the bytes
+  // delivered before its write, and leave out at most the bytes that the
+  // slice can hold.
+  localparam int HELD_BYTES = 128;
+
+  task automatic clear_in_mid_run();
+    longint      early [4];
+    longint      late  [4];
+    int          id;
+    int          response;
+    logic [31:0] data;
+    logic [31:0] value;
+
+    skip_counts = 1'b1;
+    fork
+      run_case("workload");
+      begin
+        do
+          @(posedge clk);
+        while (literal_received[0] < 8 || literal_received[1] < 8 ||
+               literal_received[2] < 8 || literal_received[3] < 8);
+        early = literal_bytes;
+        id = ahb_post(1'b1, ADDR_CLEAR, 32'hF);
+        ahb_wait(id, response, data);
+        late = literal_bytes;
+        if (response != RESP_OKAY)
+          fail($sformatf("clear in mid-run: response %0d", response));
+        for (int s = 0; s < 4; s++)
+          if (literal_received[s] > literal_words[s] - 8)
+            fail($sformatf("clear in mid-run: slot %0d was near its run end", s));
+      end
+    join
+    skip_counts = 1'b0;
+
+    for (int s = 0; s < 4; s++) begin
+      read_value(counter_address(s, 0), value);
+      $display("clear in mid-run: slot %0d LITERALS %0d, delivered before the clear %0d to %0d of %0d",
+               s, value, early[s], late[s], literal_total[s]);
+      if (value > literal_total[s] - early[s] || value + HELD_BYTES < literal_total[s] - late[s])
+        fail($sformatf("clear in mid-run: slot %0d LITERALS %0d, expected %0d to %0d", s, value,
+                       literal_total[s] - late[s] - HELD_BYTES, literal_total[s] - early[s]));
+      read_expect(counter_address(s, 1), 32'd1, $sformatf("RUNS of slot %0d after a clear in mid-run", s));
+      read_expect(counter_address(s, 2), 32'd0, $sformatf("B_MISSES of slot %0d after a clear in mid-run", s));
+      read_expect(counter_address(s, 3), 32'd0, $sformatf("SECOND_LEVEL of slot %0d after a clear in mid-run", s));
+      read_expect(counter_address(s, 5), 32'd0, $sformatf("ERRORS of slot %0d after a clear in mid-run", s));
+    end
+  endtask
+
   task automatic test_registers();
     logic [31:0] first [4][6];
 
@@ -1635,6 +1993,9 @@ module ldec_tb;
     write_expect(ADDR_CLEAR, 32'h0);
     check_all_registers("after an empty clear", idle_status_mask());
     clear_expect(4'b1000);
+
+    test_counter_boundaries();
+    clear_in_mid_run();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1837,9 +2198,12 @@ module ldec_tb;
     $finish;
   endtask
 
+  // The registers run takes every counter past 2^16
   initial begin
-    #(WATCHDOG_NS);
-    fail($sformatf("watchdog: run not finished after %0.0f ns", WATCHDOG_NS));
+    real limit;
+    limit = $test$plusargs("test=registers") ? LONG_WATCHDOG_NS : WATCHDOG_NS;
+    #(limit);
+    fail($sformatf("watchdog: run not finished after %0.0f ns", limit));
     finish_run();
   end
 
@@ -1859,9 +2223,19 @@ module ldec_tb;
     table_desc_same  = 0;
     table_desc_next  = 0;
     end_table_same   = 0;
+    stretch_port     = 0;
+    stretch_low      = 1'b0;
+    stretch_left     = 0;
+    word_room        = '{default: 0};
+    desc_room        = '{default: 0};
+    word_again       = '{default: 1'b0};
+    desc_again       = '{default: 1'b0};
+    word_transfers   = '{default: 0};
+    desc_transfers   = '{default: 0};
     engine_on        = 1'b0;
     case_abort       = 1'b0;
     skip_tables      = 1'b0;
+    skip_counts      = 1'b0;
     writes_mode      = 1'b0;
     measure          = 1'b0;
     table_offer      = -1;
