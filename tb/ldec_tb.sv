@@ -336,6 +336,11 @@ module ldec_tb;
   int           word_transfers [4];
   int           desc_transfers [4];
 
+  // Cycles in which a slot with room held its ready low, judged in the ends run
+  bit           strict_ready;
+  int           word_refusals;
+  int           desc_refusals;
+
   // Round robin of lit (0) and fe_end (1): slots known to wait when the
   // port's ready rises after a long stretch low, and the transfers since
   int           stretch_port;
@@ -955,6 +960,22 @@ module ldec_tb;
       end
     word_again = '{default: 1'b0};
     desc_again = '{default: 1'b0};
+
+    // Ready is high while the slot has room. The first edge out of reset still
+    // shows the ready flops' reset value, so judging starts one edge later.
+    if (core_live && strict_ready && edges_since_rise >= 4)
+      for (int s = 0; s < 4; s++) begin
+        if (word_room[s] > 0 && fe_word_ready[s] !== 1'b1) begin
+          if (word_refusals == 0)
+            fail($sformatf("fe_word: ready of slot %0d low with %0d free entries", s, word_room[s]));
+          word_refusals++;
+        end
+        if (desc_room[s] > 0 && fe_desc_ready[s] !== 1'b1) begin
+          if (desc_refusals == 0)
+            fail($sformatf("fe_desc: ready of slot %0d low with %0d free entries", s, desc_room[s]));
+          desc_refusals++;
+        end
+      end
 
     // Inputs taken, the table row ahead of a descriptor of the same cycle
     if (fe_table_valid && fe_table_ready === 1'b1) begin
@@ -2190,6 +2211,8 @@ module ldec_tb;
 
   task automatic finish_run();
     int total;
+    if (strict_ready)
+      $display("ready low with room: fe_word in %0d slot cycles, fe_desc in %0d", word_refusals, desc_refusals);
     total = error_count + lit_hold_errors + end_hold_errors + ahb_rule_errors;
     if (total == 0)
       $display("BENCH PASS");
@@ -2232,6 +2255,8 @@ module ldec_tb;
     desc_again       = '{default: 1'b0};
     word_transfers   = '{default: 0};
     desc_transfers   = '{default: 0};
+    word_refusals    = 0;
+    desc_refusals    = 0;
     engine_on        = 1'b0;
     case_abort       = 1'b0;
     skip_tables      = 1'b0;
@@ -2274,6 +2299,7 @@ module ldec_tb;
       case_folder = "tests/cases";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    strict_ready = test_name == "ends";
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
     if (random_state == 0)
       random_state = 1;
