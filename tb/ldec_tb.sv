@@ -336,7 +336,7 @@ module ldec_tb;
   int           word_transfers [4];
   int           desc_transfers [4];
 
-  // Cycles in which a slot with room held its ready low, judged in the ends run
+  // Cycles in which a slot with room held its ready low, judged under +strict_ready
   bit           strict_ready;
   int           word_refusals;
   int           desc_refusals;
@@ -2299,7 +2299,7 @@ module ldec_tb;
       case_folder = "tests/cases";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    strict_ready = test_name == "ends";
+    strict_ready = $test$plusargs("strict_ready");
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
     if (random_state == 0)
       random_state = 1;
