@@ -36,6 +36,15 @@ make ci-flow NUM_CORES=8 > "$out/flow.log" 2>&1 &
 flow_job=$!
 
 # ----------------------------------------------------------------------------
+# Input ready rule, a known miss
+# ----------------------------------------------------------------------------
+
+# The frozen word buffer and descriptor queue drop ready for a cycle with one
+# entry free, so this check must fail on fe_word until the RTL is changed.
+bash scripts/check_ready_rule.sh . "$out/ready_rule" > "$out/ready_rule.log" 2>&1 &
+ready_job=$!
+
+# ----------------------------------------------------------------------------
 # Four-state reset check, and the same check on a copy with a planted fault
 # ----------------------------------------------------------------------------
 
@@ -85,6 +94,20 @@ if ! wait "$flow_job"; then
 fi
 grep -E '^(PASS|FAIL|OPEN|SIGNOFF)|check_floorplan|refused' "$out/flow.log" || true
 tail -5 "$out/flow.log"
+
+ready_status=0
+wait "$ready_job" || ready_status=$?
+refusals=$(sed -n 's/^ready low with room: \(fe_word in [0-9]* slot cycles, fe_desc in [0-9]*\)$/\1/p' "$out/ready_rule.log")
+if [ "$ready_status" -eq 0 ]; then
+    echo "CI FAIL: the ready rule check passes, so its known miss is gone and the entry in ci.sh must be removed"
+    status=1
+elif grep -q '^READY RULE FAIL: fe_word: ready of slot' "$out/ready_rule.log" && [ -n "$refusals" ]; then
+    echo "ready rule: known miss, ready low with room on $refusals"
+else
+    tail -20 "$out/ready_rule.log"
+    echo "CI FAIL: the ready rule check failed without the known fe_word refusal"
+    status=1
+fi
 
 # ----------------------------------------------------------------------------
 # Threshold-voltage share and cell count of the placed design
