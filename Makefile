@@ -36,7 +36,7 @@ CHECK        = openroad -no_splash -no_init -exit -threads 1 scripts/check_floor
 CHECK_STAGE ?= 3_3_place_gp
 
 .PHONY: all synth floorplan place place-repair narrow-floorplan narrow-place narrow-place-repair \
-        cts grt route gds views signoff narrow-route narrow-gds clock-report scan-shift scan-shift-fault \
+        cts grt route gds views signoff rtl-miter rtl-miter-fault narrow-route narrow-gds clock-report scan-shift scan-shift-fault \
         ci-flow check-floorplan check-floorplan-narrow check-floorplan-fault power-sources clean-flow \
         narrow-views pins pins-ldec pins-narrow compare-pins compare-pins-fault
 
@@ -252,8 +252,8 @@ CHECKS      := $(BUILD)/checks
 signoff: $(LDEC)/6_final.gds
 	mkdir -p $(CHECKS); status=0; \
 	signoff run signoff/ldec.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ldec_full \
-	    > $(CHECKS)/signoff.log 2>&1 || status=1; \
-	tail -40 $(CHECKS)/signoff.log; \
+	    > $(CHECKS)/signoff.log 2>&1 & signoff_job=$$!; \
+	$(MAKE) --no-print-directory rtl-miter rtl-miter-fault > $(CHECKS)/rtl_miter.log 2>&1 & miter_job=$$!; \
 	$(MAKE) --no-print-directory views > $(CHECKS)/views.log 2>&1 || { status=1; echo "views FAIL"; }; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	TARGETS_DB=$(LDEC)/6_final.odb openroad -no_splash -no_init -exit -threads 1 scripts/check_targets.tcl \
@@ -264,8 +264,33 @@ signoff: $(LDEC)/6_final.gds
 	$(MAKE) --no-print-directory scan-shift-fault || status=1; \
 	bash scripts/check_reset_x.sh . $(CHECKS)/reset_x || status=1; \
 	bash scripts/prove_write_hold.sh . $(CHECKS)/write_hold || status=1; \
+	wait $$miter_job || { status=1; echo "rtl miter FAIL"; }; \
+	grep -E '^RTL MITER|refused' $(CHECKS)/rtl_miter.log; \
+	wait $$signoff_job || status=1; \
+	tail -40 $(CHECKS)/signoff.log; \
 	echo "make signoff: status $$status"; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Netlist against the RTL
+# ----------------------------------------------------------------------------
+
+# Stands in for the sign-off rtl check, which pairs registers by name and
+# names the slot arrays of u_turn differently in its two readings.
+rtl-miter: $(LDEC)/6_final.gds
+	mkdir -p $(CHECKS)
+	bash scripts/check_rtl_miter.sh $(LDEC)/1_2_yosys.v $(CHECKS)/rtl_miter_synth
+	bash scripts/check_rtl_miter.sh $(LDEC)/6_final.v $(CHECKS)/rtl_miter_final
+
+# One register's next state inverted in a copy of the netlist must be refused.
+rtl-miter-fault: $(LDEC)/1_synth.odb
+	mkdir -p $(CHECKS)/rtl_miter_fault
+	sed -f tests/cases/rtl_miter_fault.sed $(LDEC)/1_2_yosys.v > $(CHECKS)/rtl_miter_fault/netlist.v
+	! cmp -s $(LDEC)/1_2_yosys.v $(CHECKS)/rtl_miter_fault/netlist.v
+	! bash scripts/check_rtl_miter.sh $(CHECKS)/rtl_miter_fault/netlist.v $(CHECKS)/rtl_miter_fault/out \
+	    > $(CHECKS)/rtl_miter_fault.log 2>&1
+	grep -qF 'RTL MITER FAIL: point u_regs.scratch[5] D differs' $(CHECKS)/rtl_miter_fault.log
+	@echo "check_rtl_miter.sh refused tests/cases/rtl_miter_fault.sed"
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -7,9 +7,14 @@ foreach library $::env(PATHS_LIBS) {
 }
 read_db $::env(PATHS_DB)
 set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built [info exists ::env(PATHS_SPEF)]
 read_sdc $::env(PATHS_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(PATHS_SPEF)]} {
+    read_spef $::env(PATHS_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 set copy0    [get_pins -hierarchical {g_stream[*].g_copy[0].u_bank.u_sram.u_macro/addr_in[*]}]
 set copies12 [concat [get_pins -hierarchical {g_stream[*].g_copy[1].u_bank.u_sram.u_macro/addr_in[*]}] \
