@@ -1,0 +1,120 @@
+.. ============================================================================
+.. 06_routing_pass.rst : placement density, M2 capacity and the routed ECO
+.. ============================================================================
+
+Routing pass on the frozen RTL
+==============================
+
+This run rebuilt ldec from the floorplan with the flow of commit 7770ee9 (RTL
+55dd8b4, unchanged since the freeze, synthesis reused). Every stage ran on 10
+threads. ldec_narrow ran beside it through the clock tree and into global
+route on 4 threads.
+
+Changes since run 05
+--------------------
+
+Run 05's first detailed-route pass found 33,500 violations, 15,300 of them on
+M2, which held 17% of the wire. Its layout picture showed the logic packed
+between x = 70 and 240 um at a placement density of 0.474, with the west
+70 um nearly empty.
+
+============================== ============================================
+cause in run 05                change
+============================== ============================================
+logic packed at 0.474 while    PLACE_DENSITY 0.40, from the free area west
+the west of the region stood   of the macro field (24,835 um2) and the
+empty                          11,225 um2 of movable cells
+M2 crowded by global routes    grt_pre.tcl sets M2's global-route
+as well as by pin access       adjustment to 0.50 (the others stay 0.25)
+33 slew misses up to 422 ps    SLEW_MARGIN and CAP_MARGIN of 25% for
+once extracted                 repair_design at every stage
+============================== ============================================
+
+The run's figures up to global route are below.
+
+================================================ ========= =========
+figure                                           run 05    run 06
+================================================ ========= =========
+global placement target density                  0.474     0.400
+hold buffers after the tree / at global route    5,388 /   5,551 /
+                                                 1,136     1,399
+setup at global route (ps)                       +20.3     +19.3
+hold at global route (ps)                        +15.0     +14.3
+global-route demand, M2 / M3 (tracks)            287,692 / 264,862 /
+                                                 527,561   595,519
+global-route overflow                            0         0
+worst clk port register from the mean, SS        -20.8     -37.0
+worst clk port register from the mean, TT        -15.5     -31.1
+clk register spread after the tree, SS           174.8     140.0
+SRAM clock pins' mean after the register mean    +31.4     +29.4
+register clock pins over 60 ps of slew, TT       0         0
+first detailed-route pass, violations            33,500    26,789
+================================================ ========= =========
+
+The clock figures are from scripts/clock_report.tcl on the database after the
+tree, with placement parasitics. Mean insertion at SS was 511.8 ps, inside the
+specification's 520 ps.
+
+The first pass's violations by class and layer were as below. M2 still holds
+half of them, mostly end-of-line keep-outs and rechecks, so the fall came
+mainly from the spread of the cells, not from M2's capacity.
+
+============== ===== ===== ===== ===== ===== ===== ===== =====
+class          M1    M2    V2    M3    V3    M4    V4    M5
+============== ===== ===== ===== ===== ===== ===== ===== =====
+eolKeepOut     0     5,499 0     943   0     785   0     159
+Recheck        30    4,205 0     2,820 0     868   0     198
+Short          0     2,303 161   1,080 40    412   90    334
+Metal Spacing  754   625   0     1,900 0     635   0     471
+EOL            0     828   0     256   0     140   0     39
+CutSpcTbl      0     0     0     0     345   0     488   0
+============== ===== ===== ===== ===== ===== ===== ===== =====
+
+The router wrote no violation report after its first pass, despite
+-drc_report_iter_step 1; its first report follows the second pass, which
+ended at 3,214 violations (run 05: 4,353). scripts/drc_map.py places that
+report's violations over the cells of the global-routed database and counts
+the cells that each one touches:
+
+============== ======= ======== =========== ======== =======
+cell type      cells   share    touched     share    ratio
+============== ======= ======== =========== ======== =======
+logic          29,635  39.0%    1,151       37.6%    0.96
+scan flop      19,597  25.8%    1,377       45.0%    1.74
+hold buffer    6,950   9.2%     33          1.1%     0.12
+other buffer   5,927   7.8%     40          1.3%     0.17
+clock buffer   3,845   5.1%     336         11.0%    2.17
+clock gate     221     0.3%     100         3.3%     11.23
+============== ======= ======== =========== ======== =======
+
+2,602 of the 3,214 lie in the logic west of the field, spread evenly from
+x = 70 to 240 um (236 to 412 in each 24 um bin), with no hot spot in the
+density map. The hold buffers are nearly free of them. The clock gates
+(ICGx1), the BUFx12 clock buffers and the scan flops (SDFHx1) are where pin
+access fails, so the next placement pads those three masters.
+runs/ldec_drc_pass2_06.png shows the violations by class over the cells
+(top) and the cell density (bottom, white 0 to red 1 per 2.7 um bin).
+
+Start-point TNS
+---------------
+
+Setup repair reports a start-point TNS of about -20.8 ns that never moves.
+On run 05's database after the tree, the negative start-point slacks sum to
+-20,950 ps over 13 pins: nine AHB inputs at -2,315.6 ps each (ahb_hburst,
+ahb_hprot, ahb_hmastlock, ahb_htrans[0]) and four clock pins of a few ps.
+Those inputs drive nothing, since the slave ignores them (the unread_input
+entry of the sign-off configuration), so their slack is their arrival
+against no required time. No constraint is wrong and nothing needs repair.
+
+ldec_narrow
+-----------
+
+ldec_narrow was placed and its tree built from the same netlist. Its global
+route could not remove its overflow in 30 extra iterations, dropped the
+tree's non-default rules and started 30 more, and was stopped to leave
+memory to ldec's detailed routing. Its congestion reports put 776 of the 1,097
+overflowing cells of the 25th iteration at x = 350 to 400 um below the macro
+tops, that is in the channel of the third pair (copies 1 and 2 of stream 0),
+where the read data of those banks leave the field. The strip north of the
+field, which carries much of that traffic in ldec, is 8.5 um there against
+18 um.
