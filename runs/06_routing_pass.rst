@@ -118,3 +118,39 @@ tops, that is in the channel of the third pair (copies 1 and 2 of stream 0),
 where the read data of those banks leave the field. The strip north of the
 field, which carries much of that traffic in ldec, is 8.5 um there against
 18 um.
+
+Verification beside the run
+---------------------------
+
+The bench gained a counters case that takes every counter across its 16-bit
+boundary (LITERALS across 2^17), STALL_TURNS checked exactly where the model
+predicts it, a counter clear that meets a counting event, the round-robin
+bound of four transfers on lit and fe_end, and one transfer per cycle on
+fe_word and fe_desc. Each new check failed once on a planted fault (the
+patches in tests/cases/, run on a copy of the RTL). The sign-off groups
+bench, coverage and mutants then gave:
+
+=========================== ================ ================
+figure                      run 04           this commit
+=========================== ================ ================
+mutants, all / control      27 of 30 / 20    29 of 30 / 20
+lines / branches covered    99.0% / 99.0%    99.57% / 99.66%
+=========================== ================ ================
+
+The one survivor is a wd_in bit of an SRAM stuck at 1. Counters were taken
+across 2^16, not wrapped at 2^32, which would take about 4 x 10^9 events.
+
+A check that fe_word_ready and fe_desc_ready are high while the slot has room
+fails on the frozen RTL: in the ends run, ready was low with room in 14 slot
+cycles on fe_word and 8 on fe_desc, because ready allows for a word in flight
+whenever it was high in the cycle before. It runs as scripts/check_ready_rule.sh
+(+strict_ready), outside the sign-off's runs, and CI requires it to fail until
+the RTL changes (signoff/pending, ready_rule). tests/cases/ready_when_room.patch
+makes it pass, at the cost of the input pins reaching ready's register.
+
+scripts/check_rtl_miter.sh now stands in for the rtl check: it proved all
+80,967 points of the synthesized netlist equal to the RTL (393 s) and refused
+the netlist with u_regs.scratch[5]'s next state inverted (360 s). Keeping
+flip-flop names through synthesis (splitnets and rename before dfflibmap, by a
+wrapped synthesis script) changed no register name, so the rtl check failed as
+before, and the wrapper was not kept.

@@ -61,8 +61,9 @@ Test command: `bash scripts/ci.sh`
 
 It checks that tests/cases/ is what model/gen_vectors.py writes and replays every case through the model, runs
 `signoff run signoff/ldec.toml --only lock,design,bench,coverage,mutants`, the four-state reset check with its planted
-fault, the k-induction proof behind the write-data hold exception with its planted fault, the flow through global placement of both outlines with `signoff run --early` and the floorplan check, and the
-threshold-voltage and cell-count check on the placed design.
+fault, the k-induction proof behind the write-data hold exception with its planted fault, the flow through global placement of both outlines with `signoff run --early`, the floorplan check and the
+comparison of the two pin lists (with a bad list refused), the threshold-voltage and cell-count check on the placed
+design, and the input ready rule (scripts/check_ready_rule.sh), which must still fail as a known miss.
 
 ## Building
 
@@ -73,9 +74,11 @@ threshold-voltage and cell-count check on the placed design.
 | `make narrow-floorplan`, `make narrow-place` | ldec_narrow from the same netlist |
 | `make ci-flow` | both outlines through global placement, floorplan checks and early sign-off |
 | `make cts`, `make grt`, `make route`, `make gds` | ldec through the clock tree, global route, detailed route with the timing ECO (flow/eco.tcl), and GDS |
-| `make views` | hand-off views of ldec: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin list |
+| `make views`, `make narrow-views` | hand-off views of each revision: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin list |
+| `make compare-pins`, `make compare-pins-fault` | pin lists of both revisions compared (PIN_STAGE, default 6_final), and a bad list refused |
+| `make rtl-miter`, `make rtl-miter-fault` | synthesized and final netlists proved equal to the RTL register by register, and a netlist with one next state inverted refused |
 | `make scan-shift`, `make scan-shift-fault` | scan shift simulation of every chain, and the same with a cut chain |
-| `make signoff` | ldec from a clean checkout to GDS, then `signoff run`, the views and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | ldec from a clean checkout to GDS, then `signoff run`, the RTL miter, the views and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `python3 model/gen_vectors.py` | regenerates tests/cases/ |
 
 ## Layout of the repository
