@@ -48,6 +48,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
+# The timer sees the extraction only once it is read back as SPEF.
+set spef [file rootname [dict get $options -out]].spef
+write_spef $spef
+read_spef $spef
+
 proc slack_ps {side} {
     return [expr {[sta::worst_slack_cmd $side] * 1e12}]
 }
@@ -60,28 +65,67 @@ proc report_state {label} {
 report_state "before"
 
 if {$corner eq "slow"} {
+    # Setup misses are mended by swapping a cell of the long path to a faster
+    # threshold voltage (RVT to LVT, LVT to SLVT), on cells whose hold slack at
+    # this corner exceeds 40 ps. repair_timing's own swap crashes on a routed
+    # database (signal 11 in GRouteDbCbk::instItermsDirty), so the paths are
+    # walked as for hold below.
     set swapped 0
-    if {[slack_ps max] < $margin} {
-        set before {}
-        foreach inst [[ord::get_db_block] getInsts] {
-            dict set before [$inst getName] [[$inst getMaster] getName]
-        }
-        repair_timing -setup -sequence "vt_swap" -setup_margin $margin -repair_tns 100 -verbose
-        foreach inst [[ord::get_db_block] getInsts] {
-            set name [$inst getName]
-            if {![dict exists $before $name]} {
-                puts "ECO FAIL setup: $name was added; only swaps of the same footprint are allowed"
-                exit 1
-            }
-            set master [[$inst getMaster] getName]
-            if {[dict get $before $name] ne $master} {
-                puts "eco swap: $name [dict get $before $name] -> $master"
-                incr swapped
+    for {set round 0} {$round < 5 && [slack_ps max] < $margin} {incr round} {
+        set ends {}
+        foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack < $margin} {
+                lappend ends $pin
             }
         }
-        if {[dict size $before] != [llength [[ord::get_db_block] getInsts]]} {
-            puts "ECO FAIL setup: cells were removed"
-            exit 1
+        puts "eco slow round $round: [llength $ends] endpoints under the margin"
+        set chosen {}
+        foreach pin $ends {
+            for {set depth 0} {$depth < 16} {incr depth} {
+                set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+                if {$driver eq ""} {
+                    break
+                }
+                set cell [get_cells -of_objects $driver]
+                set master [get_property $cell ref_name]
+                set net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+                if {[regexp {^(ICG|fakeram)} $master] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+                    break
+                }
+                set hold [get_property $driver slack_min]
+                set faster [dict create R L L SL]
+                if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt] && $hold ne "" && $hold > 40.0
+                    && [get_lib_cells -quiet */${stem}[dict get $faster $vt]] ne ""
+                    && ![dict exists $chosen [get_full_name $cell]]} {
+                    dict set chosen [get_full_name $cell] [list $cell $master ${stem}[dict get $faster $vt]]
+                    break
+                }
+                if {[regexp {^(SDF|DFF)} $master]} {
+                    break
+                }
+                set next ""
+                foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+                    set slack [get_property $input slack_max]
+                    if {$slack ne "" && ($next eq "" || $slack < $least)} {
+                        set next $input
+                        set least $slack
+                    }
+                }
+                if {$next eq ""} {
+                    break
+                }
+                set pin $next
+            }
+        }
+        if {![dict size $chosen]} {
+            break
+        }
+        dict for {name swap} $chosen {
+            lassign $swap cell master faster_cell
+            replace_cell $cell $faster_cell
+            puts "eco swap: $name $master -> $faster_cell"
+            incr swapped
         }
     }
     puts "eco slow: $swapped cells swapped"
