@@ -62,6 +62,15 @@ proc report_state {label} {
               [slack_ps max] [expr {[sta::total_negative_slack_cmd max] * 1e12}] [slack_ps min]]
 }
 
+# An output port has a net of its own name, which get_nets -of_objects
+# does not accept a port for.
+proc net_of {object} {
+    if {[catch {get_nets -of_objects $object} net]} {
+        set net [get_nets [get_full_name $object]]
+    }
+    return $net
+}
+
 report_state "before"
 
 if {$corner eq "slow"} {
@@ -83,7 +92,7 @@ if {$corner eq "slow"} {
         set chosen {}
         foreach pin $ends {
             for {set depth 0} {$depth < 16} {incr depth} {
-                set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+                set driver [get_pins -quiet -of_objects [net_of $pin] -filter "direction==output"]
                 if {$driver eq ""} {
                     break
                 }
@@ -154,7 +163,7 @@ if {$corner eq "slow"} {
         set chosen {}
         foreach pin $ends {
             for {set depth 0} {$depth < 8} {incr depth} {
-                set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+                set driver [get_pins -quiet -of_objects [net_of $pin] -filter "direction==output"]
                 if {$driver eq ""} {
                     break
                 }

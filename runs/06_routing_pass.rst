@@ -95,6 +95,64 @@ access fails, so the next placement pads those three masters.
 runs/ldec_drc_pass2_06.png shows the violations by class over the cells
 (top) and the cell density (bottom, white 0 to red 1 per 2.7 um bin).
 
+Detailed routing and the ECO
+----------------------------
+
+Detailed routing ended with 0 violations after 3 h 39 min on 10 threads
+(pin access included), at a peak of 37.9 GB. The wire is 928 mm with 844,877
+vias (run 05's first pass: 872 mm).
+
+================== =============== ====================
+pass               violations      time
+================== =============== ====================
+first              26,789          55 min
+second             3,214           81 min
+third              1,711           47 min
+fourth and on      45, 9, 8, 8, 0  about 35 min
+================== =============== ====================
+
+flow/eco.tcl ran on the routed database for the first time, and needed two
+fixes. extract_parasitics alone left the timer without parasitics, so the
+first session saw setup +244.6 ps at SS; with the extraction written and read
+back as SPEF it saw:
+
+    eco before: setup WNS -9.8 ps, TNS -9.8 ps; hold WNS +10.8 ps
+
+repair_timing's threshold-voltage swap then stopped with signal 11 in
+grt::GRouteDbCbk::instItermsDirty, called from dbInst::swapMaster, so the slow
+session now walks each long path itself and swaps one cell of it to a faster
+threshold voltage:
+
+    eco slow: 12 cells swapped
+    eco after: setup WNS +2.4 ps, TNS 0.0 ps; hold WNS +10.8 ps
+
+The fast session, at FF, found 39 endpoints under its 5 ps margin but no cell
+on their paths with LVT or SLVT and 700 ps of setup slack, so it swapped none
+and left hold at +2.2 ps. The fast session also stopped once on an output
+port (STA-0100 from get_nets -of_objects), which it now resolves by name.
+
+Wire RC against the extraction
+------------------------------
+
+scripts/rc_fit.py fitted per-layer resistance and capacitance to the routed
+DEF and the extracted SPEF of this run, over the 5,923 nets of at least
+20 um whose names it matched in both files. It was not applied to the flow:
+its errors per net are large (median 14.7% for C, 10.7% for R) and most nets
+went unmatched.
+
+====== =========== =========== ============ ============
+layer  C fitted    C platform  R fitted     R platform
+       fF/um       fF/um       kohm/um      kohm/um
+====== =========== =========== ============ ============
+M2     0.176       0.185       0.0215       0.0462
+M3     0.181       0.154       0.0198       0.0363
+M4     0.178       0.189       0.0169       0.0203
+M5     0.206       0.172       0.0171       0.0193
+====== =========== =========== ============ ============
+
+If the fit holds on all nets, global route overstates M2 and M3 resistance by
+about half and understates M3 and M5 capacitance by a fifth.
+
 Start-point TNS
 ---------------
 
