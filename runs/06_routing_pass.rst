@@ -212,3 +212,35 @@ the netlist with u_regs.scratch[5]'s next state inverted (360 s). Keeping
 flip-flop names through synthesis (splitnets and rename before dfflibmap, by a
 wrapped synthesis script) changed no register name, so the rtl check failed as
 before, and the wrapper was not kept.
+
+Sign-off
+--------
+
+make signoff ran on the GDS of commit 6c99271. The session ended before the
+sign-off command had finished gatesim, rtl, routing, drc, ir, clocks, sdc,
+constrained, exceptions, mutants and goals. The checks that finished gave:
+
+=========== ====== ===============================================================
+check       result figure
+=========== ====== ===============================================================
+slack       pass   setup +2.4 ps at SS (func), +272.7 ps (shift); hold +7.3 ps at FF,
+                   +10.8 ps at SS; its one failed item was the stale pending row
+electrical  open   place12176/A 344.5 ps against 320 ps at SS, both modes
+lvs         fail   18 M2 wires, vias or pins of the database missing from the GDS
+power       pass
+equiv       pass   compared with scan_en = 0
+others      pass   size, structure, placement, design, grid, bench, crossings,
+                   coverage, macros, parasitics, corners, lock
+=========== ====== ===============================================================
+
+The project's own checks in make signoff: the RTL miter passed on the
+synthesized and the final netlists and refused the planted fault; the
+clock report gave port registers within 32.8 ps (SS) and 24.4 ps (FF) of the
+mean, extracted, and a mean insertion of 507.2 ps at SS; the targets check,
+the floorplan check on the final database, the scan shift of all 16 chains
+(and the cut chain refused), the four-state reset check and the write-data
+hold proof passed. The views were being written when the session ended.
+
+The lvs miss is new since run 04 and has not been looked into. The next
+placement pads the clock gates, clock buffers and scan flops (see the second
+routing pass above), and the next run needs a whole sign-off.

@@ -24,6 +24,9 @@ run  level          commit       stage reached         WNS      TNS       hold  
 04   ldec           55dd8b4      GDS, whole sign-off   -44.6    \-       -2.0    0        0      12,012   04_first_full_pass.rst
 05a  ldec           55dd8b4      clock tree            +20.0    \-       +15.0   \-       \-     11,916   05_closure_pass.rst
 05b  ldec           55dd8b4      global route          +20.3    0         +15.0   0        \-     12,423   05_closure_pass.rst
+06a  ldec           7770ee9      global route          +19.3    0         +14.3   0        \-     \-       06_routing_pass.rst
+06b  ldec           6c99271      GDS, ECO, sign-off    +2.4     0         +7.3    0        0      \-       06_routing_pass.rst
+06c  ldec_narrow    7770ee9      global route, stopped \-       \-        \-      >0       \-     \-       06_routing_pass.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -33,4 +36,5 @@ placement includes the scan flops, taps and repair buffers. The figures of
 02a and 02b are those that the flow reported at the end of its repair stage.
 
 Run 04's timing is sign-off's own, on extracted parasitics at SS (setup) and
-the worst corner (hold), and its DRC column counts the router's checker.
+the worst corner (hold), and its DRC column counts the router's checker. So is run 06b's, from a sign-off run that
+ended before all its checks had finished.

@@ -8,48 +8,54 @@ outline that gives up a strip along the north edge.
 
 ![ldec after routing](runs/ldec_routed.png)
 
-*ldec routed (run 04, commit 55dd8b4): macros in blue, scan flops in orange, other cells in green, pins in red. The
+*ldec routed (run 06, commit 6c99271): macros in blue, scan flops in orange, other cells in green, pins in red. The
 six facing macro pairs stand flush with the south edge at the east end.*
 
 ## Status
 
-The design is **not signed off**. `make signoff` has built ldec from a clean checkout of commit 55dd8b4 to GDS with
-no router violation and run the whole `signoff run` in both modes (run 04): SIGNOFF FAIL, with slack, clocks,
-electrical and rtl open (signoff/pending). The flow has since gained the closure steps of run 05 (repair margins, port
-register balancing and leaf splitting after the tree, a threshold-voltage ECO on the routed database). Run 05 has
-reached global route with them. It has no routed database or sign-off yet, so the table still gives run 04's figures,
-with run 05's where a stage has measured them. The figures come from the runs recorded in [runs/](runs/README.rst),
-at the commits named.
+The design is **not signed off**. Run 06 rebuilt ldec from the floorplan with the flow of commit 6c99271 (RTL freeze
+55dd8b4) to GDS: detailed routing ended with no violation, and the routed-database ECO took setup at SS from -9.8 to
++2.4 ps. `make signoff` then ran, but the session ended before the sign-off command had finished its gatesim, rtl,
+routing, drc, ir, clocks, sdc, constrained, exceptions, mutants and goals checks, so there is no verdict from it. Of
+the checks that finished, slack, timing at both corners and modes, power, equiv, macros and the placement and
+structure checks passed. Electrical (one pin 24.5 ps over the slew limit) and lvs (18 M2 shapes missing from the
+GDS) are open, and slack failed only because its pending row was stale (now removed). The figures come from the
+runs recorded in [runs/](runs/README.rst), at the commits named.
 
 **RTL freeze: commit 55dd8b4.** An RTL change after it names its reason (a report, a review finding or a failing
-test) in its commit.
+test) in its commit. One failing test now gives such a reason: the input ready rule (below).
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | -44.6 ps on 55 endpoints (SRAM address of copy 0), extracted | 04 | 55dd8b4 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | -2.0 ps on 5 scan paths, -0.008 ps on lit_data[66] | 04 | 55dd8b4 |
-| port registers' clock arrival | within 53 ps of the mean | 84.8 ps at SS, 56.2 ps at FF, extracted; 20.8 ps at SS after the tree, placement parasitics | 04, 05 | 55dd8b4 |
-| clock-pin slew at TT | at most 60 ps | 116 ps on 121 of 19,601 pins, extracted; none over 60 ps after the tree, placement parasitics | 04, 05 | 55dd8b4 |
-| throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 04 | 55dd8b4 |
-| cells | about 50,000 (estimate) | 56,573 synthesized, 52,432 without buffers and ties, 65,218 placed | 04 | 55dd8b4 |
-| starting utilization | 50% (ldec), 55% (ldec_narrow) | 50.0% at the floorplan, 52.5% routed (ldec) | 04 | 55dd8b4 |
-| SLVT share | at most 25% of cells | 5.3% | 04 | 55dd8b4 |
-| signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 868 mm, 0 router violations, 0 judged DRC markers, LVS pass | 04 | 55dd8b4 |
-| static IR drop | at most 3% per rail, 3 mW per SRAM | 2.52% (17.6 mV), 90.8 mW in the workload | 04 | 55dd8b4 |
-| coverage | 90% of lines and branches | 99.0% and 99.0% (in CI) | 04 | 55dd8b4 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 04 | 55dd8b4 |
+| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | +2.4 ps (func), +272.7 ps (shift), extracted, sign-off's timing; macro paths are estimates (typical-only SRAM view, 10% derate) | 06 | 6c99271 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +7.3 ps at FF, +10.8 ps at SS, extracted | 06 | 6c99271 |
+| port registers' clock arrival | within 53 ps of the mean | 32.8 ps at SS, 24.4 ps at FF, extracted (clock_report.tcl); sign-off's clocks check did not finish | 06 | 6c99271 |
+| clock-pin slew at TT | at most 60 ps | none over 60 ps after the tree, placement parasitics; sign-off's check did not finish | 06 | 6c99271 |
+| clock insertion at SS | mean at most 520 ps (specification) | 507.2 ps, spread 183.5 ps, extracted | 06 | 6c99271 |
+| slew at SS | at most 320 ps | one pin at 344.5 ps (place12176/A), both modes | 06 | 6c99271 |
+| throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 06 | 6c99271 |
+| cells | about 50,000 (estimate) | 56,573 synthesized (INPUT_DEPTH 2, the smallest depth) | 04 | 55dd8b4 |
+| starting utilization | 50% (ldec), 55% (ldec_narrow) | 50.0% at the floorplan; placement density target 0.40 | 06 | 6c99271 |
+| signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 928 mm, 0 router violations; lvs found 18 M2 shapes missing from the GDS | 06 | 6c99271 |
+| static IR drop | at most 3% per rail | 2.52% (17.6 mV) in run 04; run 06's ir check did not finish | 04 | 55dd8b4 |
+| coverage | 90% of lines and branches | 99.57% and 99.66% | 06 | 6c99271 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (CI) | CI | e7e7e55 |
+| netlist against the RTL | own miter (stands in for the rtl check) | all 80,967 points equal, synthesized and final netlists; a planted fault refused | 06 | 6c99271 |
 
 Closed: the specification (doc/), the reference model and vectors, the RTL at full size, the testbench with its
-eleven runs, coverage and mutants, gate-level simulation of the synthesized and final netlists, the four-state reset
-check, constraints for both modes with the proven write-data hold exception, scan stitching and the scan shift
-simulation on the final netlist, the clock tree, global and detailed routing, GDS, the hand-off views, DRC, LVS, power
-and IR drop.
+eleven runs, coverage and mutants, gate-level simulation of the synthesized and final netlists (run 04), the
+four-state reset check, constraints for both modes with the proven write-data hold exception, scan stitching and the
+scan shift simulation of every chain on the final netlist, the clock tree, global and detailed routing with no
+violation, the routed-database ECO, setup and hold on extracted parasitics in both modes, power, the RTL miter, and
+the pin-list comparison of the two outlines at placement.
 
-Open: setup and hold on extracted parasitics, the port registers' clock arrival and the clock-pin slew on extracted
-parasitics (run 05's fixes are not yet routed), 33 slew misses, a port buffer on scan_in[1] (the flow now buffers every
-scan input, not yet run), and the narrowed revision beyond placement. The rtl check reports the slot arrays of u_turn
-as different because it pairs them by names that differ between its two readings. It stays open as a tool item, with
-no own check committed in its place yet; gate-level simulation and equiv pass. Every open sign-off item stands in signoff/pending with its figure.
+Open: one slew miss, 18 M2 shapes missing from the GDS (lvs), the unfinished checks of run 06's sign-off, and the
+narrowed revision, whose global route did not remove its overflow in the channel of the third macro pair. The rtl
+check stays a tool item: it pairs registers by names that its reading of the RTL and synthesis give differently, and
+scripts/check_rtl_miter.sh (`make rtl-miter`) stands in for it. A known miss of the testbench stays in: with one of
+two entries taken, the frozen RTL holds fe_word_ready and fe_desc_ready low for a cycle while the slot has room
+(scripts/check_ready_rule.sh, which CI requires to fail until the RTL changes). Every open item stands in
+signoff/pending with its figure.
 
 ## Tools
 
