@@ -239,7 +239,9 @@ clock report gave port registers within 32.8 ps (SS) and 24.4 ps (FF) of the
 mean, extracted, and a mean insertion of 507.2 ps at SS; the targets check,
 the floorplan check on the final database, the scan shift of all 16 chains
 (and the cut chain refused), the four-state reset check and the write-data
-hold proof passed. The views were being written when the session ended.
+hold proof passed. The hand-off views of ldec (GDS, LEF, Liberty at SS and FF,
+netlist, SPEF, SDC, pin list) were written; they were not checked against
+anything.
 
 The lvs miss is new since run 04 and has not been looked into. The next
 placement pads the clock gates, clock buffers and scan flops (see the second
