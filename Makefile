@@ -29,7 +29,7 @@ LDEC        := $(call RESULTS,ldec)
 NARROW      := $(call RESULTS,ldec_narrow)
 
 RTL_FILES    = $(shell jq -r '.files[]' design.json)
-STAGE_HOOKS := flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/grt_pre.tcl flow/eco.tcl
+STAGE_HOOKS := flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/grt_pre.tcl flow/eco.tcl flow/eco_resize.tcl
 HOOKS       := $(filter-out $(STAGE_HOOKS),$(wildcard flow/*.tcl)) $(wildcard flow/pins/*.txt) flow/config.mk \
                constraints/func.sdc
 CHECK        = openroad -no_splash -no_init -exit -threads 1 scripts/check_floorplan.tcl
@@ -114,10 +114,23 @@ ECO          = ECO_ARGS="-in $(2) -out $(3) -corner $(4) -margin $(5)" LEVEL_SDC
                > $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_$(4).log 2>&1 \
                || { tail -20 $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_$(4).log; exit 1; }
 
-%/5_route.odb: %/5_3_fillcell.odb flow/eco.tcl
+# Between them, a slew miss left after the swaps gets a stronger driver
+# where its wires can stay as they are (flow/eco_resize.tcl plans it on the
+# slow extraction, flow/eco_resize.py makes it).
+ECO_RESIZE   = ECO_ARGS="-in $(2) -spef $(basename $(2)).spef -plan $(basename $(3)).plan" \
+               LEVEL_SDC=$(CURDIR)/constraints/func.sdc \
+               openroad -no_splash -no_init -exit -threads $(NUM_CORES) flow/eco_resize.tcl \
+               > $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_resize.log 2>&1 \
+               && openroad -python -no_splash flow/eco_resize.py $(2) $(basename $(3)).plan $(3) \
+               >> $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_resize.log 2>&1 \
+               || { tail -20 $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_resize.log; exit 1; }
+
+%/5_route.odb: %/5_3_fillcell.odb flow/eco.tcl flow/eco_resize.tcl flow/eco_resize.py
 	$(call ECO,$(call level,$*),$*/5_3_fillcell.odb,$*/5_4_eco_slow.odb,slow,10)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_slow.log | grep -v '^eco swap'
-	$(call ECO,$(call level,$*),$*/5_4_eco_slow.odb,$*/5_4_eco_fast.odb,fast,5)
+	$(call ECO_RESIZE,$(call level,$*),$*/5_4_eco_slow.odb,$*/5_4_eco_resize.odb)
+	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_resize.log
+	$(call ECO,$(call level,$*),$*/5_4_eco_resize.odb,$*/5_4_eco_fast.odb,fast,5)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_fast.log | grep -v '^eco swap'
 	cp $*/5_4_eco_fast.odb $@
 	$(ORFS) LEVEL=$(call level,$*) do-5_route.sdc
@@ -125,7 +138,13 @@ ECO          = ECO_ARGS="-in $(2) -out $(3) -corner $(4) -margin $(5)" LEVEL_SDC
 %/6_final.odb: %/5_route.odb
 	$(ORFS) LEVEL=$(call level,$*) do-finish
 
-%/6_final.gds: %/6_final.odb
+# KLayout joins a wire's collinear points and gives the joined segment the
+# last point's extension, which cuts a few nm off some router wire ends that
+# the database keeps; scripts/def_wire_ends.py drops those redundant points
+# from the DEF that the GDS is streamed from (the database is not changed).
+%/6_final.gds: %/6_final.odb scripts/def_wire_ends.py
+	python3 scripts/def_wire_ends.py $*/6_final.def $*/6_final.def.ends
+	mv $*/6_final.def.ends $*/6_final.def
 	$(ORFS) LEVEL=$(call level,$*) do-gds
 
 cts: $(LDEC)/4_cts.odb

@@ -138,6 +138,52 @@ if {$corner eq "slow"} {
         }
     }
     puts "eco slow: $swapped cells swapped"
+
+    # Slew misses at this corner: the driver of each pin over its limit is
+    # swapped to a faster threshold voltage (stronger at the same footprint),
+    # if its hold slack exceeds 40 ps. Run 06 left one such pin, place12176/A
+    # at 344.5 ps against 320, behind a BUFx3 LVT driving 173 um of wire.
+    sta::with_output_to_variable text {
+        report_check_types -max_slew -violators -digits 1
+    }
+    set slew_swaps 0
+    set slew_pins 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        incr slew_pins
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
+            puts "ECO FAIL slew: cannot find pin $name of the line: $line"
+            exit 1
+        }
+        set driver [get_pins -quiet -of_objects [net_of $pin] -filter "direction==output"]
+        if {$driver eq ""} {
+            puts "eco slew: $name has no driving pin; left"
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        set hold [get_property $driver slack_min]
+        set faster [dict create R L L SL]
+        if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt] && $hold ne "" && $hold > 40.0
+            && [get_lib_cells -quiet */${stem}[dict get $faster $vt]] ne ""} {
+            replace_cell $cell ${stem}[dict get $faster $vt]
+            puts "eco swap: [get_full_name $cell] $master -> ${stem}[dict get $faster $vt] (slew at $name)"
+            incr slew_swaps
+        } else {
+            puts "eco slew: $name driven by $master (hold slack $hold ps) cannot be swapped; left"
+        }
+    }
+    puts "eco slow: $slew_pins pins over their slew limit, $slew_swaps drivers swapped"
+    sta::with_output_to_variable text {
+        report_check_types -max_slew -violators -digits 1
+    }
+    puts $text
     report_state "after"
     report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 } else {

@@ -80,6 +80,25 @@ grep -q 'WRITE HOLD FAIL' "$out/write_hold_fault.log"
 echo "write-data proof refused tests/cases/table_write_every_cycle.patch"
 
 # ----------------------------------------------------------------------------
+# Wire ends of the DEF that the GDS is streamed from
+# ----------------------------------------------------------------------------
+
+python3 scripts/def_wire_ends.py tests/cases/def_wire_ends.def "$out/wire_ends.def" > "$out/wire_ends.log"
+if ! grep -q '^def_wire_ends: net a: dropped ( 1503 2000 0 )' "$out/wire_ends.log" \
+        || ! grep -q '^def_wire_ends: 1 wire ends dropped' "$out/wire_ends.log"; then
+    cat "$out/wire_ends.log"
+    echo "CI FAIL: def_wire_ends.py did not drop exactly the one redundant end"
+    exit 1
+fi
+if python3 scripts/def_wire_ends.py tests/cases/def_wire_ends_bad.def "$out/wire_ends_bad.def" \
+        > "$out/wire_ends_bad.log" 2>&1; then
+    echo "CI FAIL: def_wire_ends.py read a point with four values"
+    exit 1
+fi
+grep -q 'DEF WIRE ENDS FAIL' "$out/wire_ends_bad.log"
+echo "def_wire_ends.py dropped the one redundant end and refused the unreadable point"
+
+# ----------------------------------------------------------------------------
 # Results of the background jobs
 # ----------------------------------------------------------------------------
 

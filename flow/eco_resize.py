@@ -1,0 +1,224 @@
+# ============================================================================
+# eco_resize.py : resize planned drivers on the routed database, wires kept
+# ============================================================================
+#
+# openroad -python flow/eco_resize.py IN.odb PLAN.txt OUT.odb
+#
+# Each line of the plan (flow/eco_resize.tcl) names a cell and a stronger
+# master of the same function and threshold voltage. The cell keeps its
+# origin and orientation, so its wires stay as they are, which holds only if
+#   - every via or wire end of its nets that lands on one of its old pin
+#     shapes also lands on the same pin of the new master,
+#   - the width it gains is covered by filler or decap cells alone, and
+#   - no wire or via of another net lies on M1 or V1 inside its new outline.
+# Then the fillers under it are removed, the master is swapped, and the rest
+# of their gap is filled again with fillers of the same threshold voltage.
+# A cell that fails a condition is left as it is and named; a plan line that
+# cannot be read, a missing cell or master, fails the stage.
+
+import sys
+
+import odb
+
+FILLER_PREFIXES = ("FILLER_ASAP7", "FILLERxp5_ASAP7", "DECAPx")
+
+
+def fail(message):
+    print(f"ECO FAIL resize: {message}")
+    sys.exit(1)
+
+
+def place_rect(inst, master, x1, y1, x2, y2):
+    """A master's rectangle placed at the cell's origin, for R0 and MX."""
+    lx, ly = inst.getLocation()
+    if inst.getOrient() == "MX":
+        height = master.getHeight()
+        y1, y2 = height - y2, height - y1
+    return odb.Rect(lx + x1, ly + y1, lx + x2, ly + y2)
+
+
+def transformed_pin_boxes(inst, master, layer_names=("M1",)):
+    boxes = {}
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                layer = box.getTechLayer()
+                if layer is None or layer.getName() not in layer_names:
+                    continue
+                rect = place_rect(inst, master, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                boxes.setdefault(mterm.getName(), []).append(rect)
+    return boxes
+
+
+def inside(rects, x, y):
+    return any(r.xMin() <= x <= r.xMax() and r.yMin() <= y <= r.yMax() for r in rects)
+
+
+def wire_points(net):
+    """(layer name, x, y) of every via and path point of the net's wire."""
+    points = []
+    wire = net.getWire()
+    if wire is None:
+        return points
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    last = None
+    D = odb.dbWireDecoder
+    while True:
+        op = decoder.next()
+        if op == D.END_DECODE:
+            break
+        if op in (D.PATH, D.JUNCTION, D.SHORT, D.VWIRE):
+            layer = decoder.getLayer()
+        elif op in (D.POINT, D.POINT_EXT):
+            point = decoder.getPoint() if op == D.POINT else decoder.getPoint_ext()
+            last = (point[0], point[1])
+            points.append((layer.getName() if layer else "", last[0], last[1]))
+        elif op in (D.VIA, D.TECH_VIA):
+            via = decoder.getTechVia() if op == D.TECH_VIA else decoder.getVia()
+            bottom = via.getBottomLayer().getName()
+            if last is not None:
+                points.append((bottom, last[0], last[1]))
+                points.append(("V:" + via.getName(), last[0], last[1]))
+            layer = decoder.getLayer()
+    return points
+
+
+def main():
+    if len(sys.argv) != 4:
+        fail("usage: openroad -python eco_resize.py IN.odb PLAN.txt OUT.odb")
+    database = odb.dbDatabase.create()
+    odb.read_db(database, sys.argv[1])
+    block = database.getChip().getBlock()
+    try:
+        lines = [line.split() for line in open(sys.argv[2]) if line.strip()]
+    except OSError as error:
+        fail(f"cannot read the plan {sys.argv[2]}: {error}")
+    vdd = block.findNet("VDD")
+    vss = block.findNet("VSS")
+    if vdd is None or vss is None:
+        fail("the block has no VDD or VSS net")
+    resized = 0
+    for fields in lines:
+        if len(fields) != 3:
+            fail(f"unreadable plan line: {' '.join(fields)}")
+        name, old_name, new_name = fields
+        inst = block.findInst(name)
+        if inst is None:
+            fail(f"no cell {name}")
+        new_master = database.findMaster(new_name)
+        if new_master is None:
+            fail(f"no master {new_name}")
+        old_master = inst.getMaster()
+        if old_master.getName() != old_name:
+            fail(f"{name} is a {old_master.getName()}, not a {old_name}")
+        if sorted(m.getName() for m in old_master.getMTerms()) != sorted(m.getName() for m in new_master.getMTerms()):
+            fail(f"{old_name} and {new_name} have different pins")
+
+        if inst.getOrient() not in ("R0", "MX"):
+            print(f"eco resize: {name} left as {old_name}: orientation {inst.getOrient()} would move its pins")
+            continue
+        old_pins = transformed_pin_boxes(inst, old_master)
+        new_pins = transformed_pin_boxes(inst, new_master)
+        reasons = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            pin = iterm.getMTerm().getName()
+            if net is None or pin not in old_pins:
+                continue
+            for layer, x, y in wire_points(net):
+                if layer == "M1" and inside(old_pins[pin], x, y) and not inside(new_pins.get(pin, []), x, y):
+                    reasons.append(f"pin {pin}: the wire of {net.getName()} at {x} {y} leaves the new pin")
+
+        # The new outline, from the origin and orientation.
+        box = inst.getBBox()
+        old_rect = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        new_rect = place_rect(inst, new_master, 0, 0, new_master.getWidth(), new_master.getHeight())
+        if new_rect.yMin() != old_rect.yMin() or new_rect.yMax() != old_rect.yMax():
+            reasons.append("the new outline is not in the old row")
+        covered = []
+        for other in block.getInsts():
+            if other.getName() == name:
+                continue
+            other_box = other.getBBox()
+            if (other_box.xMax() <= new_rect.xMin() or other_box.xMin() >= new_rect.xMax()
+                    or other_box.yMax() <= new_rect.yMin() or other_box.yMin() >= new_rect.yMax()):
+                continue
+            if not other.getMaster().getName().startswith(FILLER_PREFIXES):
+                reasons.append(f"the new outline covers {other.getName()} ({other.getMaster().getName()})")
+            else:
+                covered.append(other)
+
+        # Wires of other nets on M1 or V1 inside the new outline. Signal
+        # routing starts on M2, so M1 and V1 serve pin access alone, and only
+        # nets with a pin within 2 um can have them there.
+        own = {iterm.getNet().getName() for iterm in inst.getITerms() if iterm.getNet() is not None}
+        near = {}
+        reach = 2000
+        for other in block.getInsts():
+            other_box = other.getBBox()
+            if (other_box.xMax() < new_rect.xMin() - reach or other_box.xMin() > new_rect.xMax() + reach
+                    or other_box.yMax() < new_rect.yMin() - reach or other_box.yMin() > new_rect.yMax() + reach):
+                continue
+            for iterm in other.getITerms():
+                net = iterm.getNet()
+                if net is not None and net.getName() not in own and net.getSigType() not in ("POWER", "GROUND"):
+                    near[net.getName()] = net
+        for net in near.values():
+            for layer, x, y in wire_points(net):
+                if (layer == "M1" or layer.startswith("V:VIA12")) and \
+                        new_rect.xMin() <= x <= new_rect.xMax() and new_rect.yMin() <= y <= new_rect.yMax():
+                    reasons.append(f"net {net.getName()} has M1 or V1 at {x} {y} inside the new outline")
+                    break
+        print(f"eco resize: {name}: {len(near)} nets with pins within 2 um checked for M1 and V1")
+
+        if reasons:
+            print(f"eco resize: {name} left as {old_name}: " + "; ".join(reasons[:4]))
+            continue
+
+        # Free the gained width, swap, and fill the rest of the gap again.
+        span_min = min([new_rect.xMin()] + [c.getBBox().xMin() for c in covered])
+        span_max = max([new_rect.xMax()] + [c.getBBox().xMax() for c in covered])
+        vt = old_name.rsplit("_", 1)[1]
+        flavour = covered[0].getMaster().getName().rsplit("_", 1)[1] if covered else vt
+        orient = covered[0].getOrient() if covered else inst.getOrient()
+        for cell in covered:
+            print(f"eco resize: removed {cell.getName()} ({cell.getMaster().getName()})")
+            odb.dbInst.destroy(cell)
+        if not inst.swapMaster(new_master):
+            fail(f"swapMaster refused {name} -> {new_name}")
+        box = inst.getBBox()
+        gaps = [(span_min, box.xMin()), (box.xMax(), span_max)]
+        fillers = [database.findMaster(f"FILLER_ASAP7_75t_{flavour}"),
+                   database.findMaster(f"FILLERxp5_ASAP7_75t_{flavour}")]
+        if None in fillers:
+            fail(f"no FILLER or FILLERxp5 master of flavour {flavour}")
+        count = 0
+        for start, end in gaps:
+            x = start
+            for filler in fillers:
+                while end - x >= filler.getWidth():
+                    cell = odb.dbInst.create(block, filler, f"ECO_FILLER_{name}_{count}")
+                    cell.setOrient(orient)
+                    cell.setLocation(x, box.yMin())
+                    cell.setPlacementStatus("PLACED")
+                    for iterm in cell.getITerms():
+                        kind = iterm.getMTerm().getSigType()
+                        if kind == "POWER":
+                            iterm.connect(vdd)
+                        elif kind == "GROUND":
+                            iterm.connect(vss)
+                    x += filler.getWidth()
+                    count += 1
+            if x != end:
+                fail(f"a gap of {end - x} dbu beside {name} cannot be filled")
+        print(f"eco resize: {name} {old_name} -> {new_name} at {inst.getLocation()}, {count} fillers placed again")
+        resized += 1
+    odb.write_db(database, sys.argv[3])
+    print(f"eco resize: {resized} of {len(lines)} planned cells resized; wrote {sys.argv[3]}")
+
+
+main()
