@@ -112,6 +112,8 @@ $(NARROW)/3_3_place_gp.odb: $(LDEC)/3_3_place_gp.odb
 ECO          = ECO_ARGS="-in $(2) -out $(3) -corner $(4) -margin $(5)" LEVEL_SDC=$(CURDIR)/constraints/func.sdc \
                DONT_USE_CELLS='$(DONT_USE)' openroad -no_splash -no_init -exit -threads $(NUM_CORES) flow/eco.tcl \
                > $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_$(4).log 2>&1 \
+               && openroad -python -no_splash flow/eco_apply.py $(2) $(basename $(3)).swaps $(3) \
+               >> $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_$(4).log 2>&1 \
                || { tail -20 $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_$(4).log; exit 1; }
 
 # Between them, a slew miss left after the swaps gets a stronger driver
@@ -125,7 +127,7 @@ ECO_RESIZE   = ECO_ARGS="-in $(2) -spef $(basename $(2)).spef -plan $(basename $
                >> $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_resize.log 2>&1 \
                || { tail -20 $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_resize.log; exit 1; }
 
-%/5_route.odb: %/5_3_fillcell.odb flow/eco.tcl flow/eco_resize.tcl flow/eco_resize.py
+%/5_route.odb: %/5_3_fillcell.odb flow/eco.tcl flow/eco_apply.py flow/eco_resize.tcl flow/eco_resize.py
 	$(call ECO,$(call level,$*),$*/5_3_fillcell.odb,$*/5_4_eco_slow.odb,slow,10)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_slow.log | grep -v '^eco swap'
 	$(call ECO_RESIZE,$(call level,$*),$*/5_4_eco_slow.odb,$*/5_4_eco_resize.odb)

@@ -4,6 +4,7 @@
 #
 # openroad takes no script arguments, so they come in the environment:
 #   ECO_ARGS="-in 5_3_fillcell.odb -out 5_4_eco.odb -corner slow|fast -margin PS"
+# It writes 5_4_eco.swaps and 5_4_eco.spef; flow/eco_apply.py writes 5_4_eco.odb.
 #
 # The routed wires are extracted with the platform's rules and timed with the
 # libraries of one corner only, since with several corners loaded OpenSTA
@@ -71,6 +72,18 @@ proc net_of {object} {
     return $net
 }
 
+# extract_parasitics drops the router's patches from the database in memory
+# (129,825 of them on 45,206 nets in run 07), so this session writes no
+# database: it writes its swaps, and flow/eco_apply.py makes them on the
+# routed database as it was read.
+set ::initial_master {}
+proc remember {cell} {
+    set name [get_full_name $cell]
+    if {![dict exists $::initial_master $name]} {
+        dict set ::initial_master $name [get_property $cell ref_name]
+    }
+}
+
 report_state "before"
 
 if {$corner eq "slow"} {
@@ -132,6 +145,7 @@ if {$corner eq "slow"} {
         }
         dict for {name swap} $chosen {
             lassign $swap cell master faster_cell
+            remember $cell
             replace_cell $cell $faster_cell
             puts "eco swap: $name $master -> $faster_cell"
             incr swapped
@@ -172,6 +186,7 @@ if {$corner eq "slow"} {
         set faster [dict create R L L SL]
         if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt] && $hold ne "" && $hold > 40.0
             && [get_lib_cells -quiet */${stem}[dict get $faster $vt]] ne ""} {
+            remember $cell
             replace_cell $cell ${stem}[dict get $faster $vt]
             puts "eco swap: [get_full_name $cell] $master -> ${stem}[dict get $faster $vt] (slew at $name)"
             incr slew_swaps
@@ -247,6 +262,7 @@ if {$corner eq "slow"} {
         }
         dict for {name swap} $chosen {
             lassign $swap cell master slower
+            remember $cell
             replace_cell $cell $slower
             puts "eco swap: $name $master -> $slower"
             incr swapped
@@ -257,5 +273,15 @@ if {$corner eq "slow"} {
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 }
 
-write_db [dict get $options -out]
-puts "eco $corner: wrote [dict get $options -out]"
+set swaps [file rootname [dict get $options -out]].swaps
+set handle [open $swaps w]
+set count 0
+dict for {name master} $::initial_master {
+    set now [get_property [get_cells $name] ref_name]
+    if {$now ne $master} {
+        puts $handle "$name $master $now"
+        incr count
+    }
+}
+close $handle
+puts "eco $corner: $count cells to swap, written to $swaps"

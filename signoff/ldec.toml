@@ -5,6 +5,11 @@
 include = "signoff/ldec.limits.toml"
 design  = "design.json"
 
+# The registers run of the bench takes every counter across 2^16, about 560,000
+# cycles; on the final netlist it took 25.7 minutes alone on one core (run 07),
+# over the 20-minute time-out of a gate-level run, so time-outs are doubled.
+patience = 2
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------

@@ -3,6 +3,9 @@
 # ============================================================================
 
 include = "signoff/ldec.limits.toml"
+# Time-outs doubled as for ldec (the registers run takes about 26 minutes on a
+# final netlist).
+patience = 2
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
