@@ -227,8 +227,24 @@ north edge over the field (17.95 um in ldec and 8.5 um in ldec_narrow, after a
 2 um halo) carry the write-bus registers and the loop's repeaters.
 
 The two pairs nearest the logic hold copy 0 of all four slots, because C3, the
-longest cycle in logic, addresses copy 0 alone. The four pairs beyond hold
-copies 1 and 2 of one slot each, which C1 and C2 reach with less logic. The
+longest cycle in logic, addresses copy 0 alone. In ldec the four pairs beyond
+hold copies 1 and 2 of one slot each, which C1 and C2 reach with less logic.
+
+Synthesis merges the entry selects of copies 1 and 2 across slots: the first
+gate after a copy-1 bank's read data (an AO22 or AO221) also takes the read
+data of copy 1 of another slot, and the four copy-1 banks meet in one 16-bit
+tree; copy 2 is alike, and copy 0 is not merged (52 gates a bank). Of the 202
+such gates on copy 1, 45 join slots 0 and 3, 44 slots 1 and 3, 39 slots 0 and
+2, 34 slots 1 and 2, 16 slots 0 and 1 and 13 slots 2 and 3. With a slot's two
+copies in one pair, the read data of every pair from 2 to 5 runs to the
+middle of the field over the macros, where M6 is the only free horizontal
+layer, and the north strip carries the rest. In ldec the 18 um strip absorbs
+that; in ldec_narrow, whose strip is 8.5 um, global route overflowed over the
+third pair (run 06). ldec_narrow therefore pairs the banks by copy: slots 0
+and 2, then 1 and 3, of copy 1 in pairs 2 and 3, and the same of copy 2 in
+pairs 4 and 5. 83 of the 202 gates then take both inputs from one channel,
+and the others reach over one pair instead of up to three. Copy 1 stands
+nearer the logic. The write bus and the loop's repeaters keep the strip. The
 logic region (about 241 um) holds, from west to east, the AHB slave, crossing and registers, then
 the input buffers and descriptor queues under their north pins with the
 packers over their south pins, then the turn pipeline and the context maps

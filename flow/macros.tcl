@@ -53,6 +53,31 @@ set pairs {
     {3,1 3,2}
 }
 
+# Synthesis merges the entry selects of copies 1 and 2 across slots: the
+# first gate after a copy-1 bank's read data (an AO22 or AO221) also takes
+# the read data of copy 1 of another slot, and the four copy-1 banks meet in
+# one 16-bit tree (likewise copy 2). The netlist of ldec_narrow gave, of 202
+# such gates on copy 1, 45 on slots 0+3, 44 on 1+3, 39 on 0+2, 34 on 1+2,
+# 16 on 0+1 and 13 on 2+3; copy 2 is alike. With a slot's copies 1 and 2 in
+# one pair, as in ldec, the read data of every pair from 2 to 5 runs to the
+# middle of the field (the selects stood at x = 400 to 475 um in run 06), over
+# the macros on M6, and global route of ldec_narrow overflowed there. So
+# ldec_narrow pairs the banks by copy: slots 0 and 2 then 1 and 3 of copy 1
+# in pairs 2 and 3, the same for copy 2 in pairs 4 and 5. 83 of the 202 gates
+# then take both inputs from one channel, and the others reach over one pair
+# instead of up to three. Copy 1 stands nearer the logic. ldec keeps its
+# routed order.
+if {[info exists ::env(DESIGN_NICKNAME)] && $::env(DESIGN_NICKNAME) eq "ldec_narrow"} {
+    set pairs {
+        {0,0 1,0}
+        {2,0 3,0}
+        {0,1 2,1}
+        {1,1 3,1}
+        {0,2 2,2}
+        {1,2 3,2}
+    }
+}
+
 set pair 0
 foreach banks_of_pair $pairs {
     lassign $banks_of_pair west_bank east_bank
@@ -89,4 +114,42 @@ for {set pair 0} {$pair < 6} {incr pair} {
         [expr {round(($channel_west + $channel_width) * $dbu)}] \
         [expr {round(($macro_top + 2.0) * $dbu)}]]
     $blockage setSoft
+}
+
+
+# ----------------------------------------------------------------------------
+# Channels and strip beyond copy 0 (ldec_narrow)
+# ----------------------------------------------------------------------------
+
+# With the banks paired by copy, ldec_narrow's global route still overflowed
+# (run 07): 4,715 of 10,000 reported overflowing cells lay at x = 375 to 400
+# um, over the macros between the channels of pairs 2 and 3, all horizontal,
+# over the whole height. Global placement had filled the channels of pairs 2
+# to 5 and the strip over them with context-map rows and other logic of the
+# region west of the field (about 4,000 cells); every wire of theirs to the
+# west crosses the macros on M6, the only free horizontal layer there, or the
+# 8.5 um strip. The channels need room only for the banks' own logic (the
+# merged entry selects of copies 1 and 2, the write registers of the pair,
+# the macro inputs' drivers and hold buffers), about a fifth of their area.
+# So partial blockages of 20% hold global placement to that over the channels
+# of pairs 2 to 5 and the strip north of them. The detailed placer takes any
+# blockage that is not soft as full, so scan_stitch.tcl removes them once
+# global placement is done; the later stages' buffers may then use the room.
+if {[info exists ::env(DESIGN_NICKNAME)] && $::env(DESIGN_NICKNAME) eq "ldec_narrow"} {
+    set partial_density 20.0
+    set core_north [expr {double([$core yMax]) / $dbu}]
+    for {set pair 2} {$pair < 6} {incr pair} {
+        set channel_west [expr {$field_west + $pair * ($pair_width + $back_gap) + $macro_width}]
+        set blockage [odb::dbBlockage_create $block \
+            [expr {round($channel_west * $dbu)}] [expr {round($core_south * $dbu)}] \
+            [expr {round(($channel_west + $channel_width) * $dbu)}] \
+            [expr {round(($macro_top - $mouth_depth) * $dbu)}]]
+        $blockage setMaxDensity $partial_density
+    }
+    set strip_west [expr {$field_west + 2 * ($pair_width + $back_gap) - $back_gap}]
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round($strip_west * $dbu)}] [expr {round(($macro_top + 2.0) * $dbu)}] \
+        [$core xMax] [$core yMax]]
+    $blockage setMaxDensity $partial_density
+    puts "macros: partial blockages of $partial_density% over channels 2 to 5 and the strip east of $strip_west um"
 }

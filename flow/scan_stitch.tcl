@@ -328,3 +328,20 @@ set lengths [lmap chain $chains {llength $chain}]
 puts "scan_stitch: 16 chains of $lengths flops, order in $chain_file"
 
 global_connect
+
+# ----------------------------------------------------------------------------
+# Partial blockages serve global placement alone
+# ----------------------------------------------------------------------------
+
+# The detailed placer takes a blockage that is not soft as full (macros.tcl
+# sets partial ones over some channels of ldec_narrow), so they go now.
+set partial {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0.0 && [$blockage getInstance] eq "NULL"} {
+        lappend partial $blockage
+    }
+}
+foreach blockage $partial {
+    odb::dbBlockage_destroy $blockage
+}
+puts "scan_stitch: [llength $partial] partial placement blockages removed after global placement"
