@@ -27,6 +27,9 @@ run  level          commit       stage reached         WNS      TNS       hold  
 06a  ldec           7770ee9      global route          +19.3    0         +14.3   0        \-     \-       06_routing_pass.rst
 06b  ldec           6c99271      GDS, ECO, sign-off    +2.4     0         +7.3    0        0      \-       06_routing_pass.rst
 06c  ldec_narrow    7770ee9      global route, stopped \-       \-        \-      >0       \-     \-       06_routing_pass.rst
+07a  ldec_narrow    3927366      global route, stopped \-       \-        \-      >0       \-     \-       07_eco_and_narrow.rst
+07b  ldec_narrow    3927366      global route, stopped \-       \-        \-      >0       \-     \-       07_eco_and_narrow.rst
+07c  ldec           d81cfcb      GDS, ECO, sign-off    +2.4     0         +7.3    0        0      12,365   07_eco_and_narrow.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -38,3 +41,7 @@ placement includes the scan flops, taps and repair buffers. The figures of
 Run 04's timing is sign-off's own, on extracted parasitics at SS (setup) and
 the worst corner (hold), and its DRC column counts the router's checker. So is run 06b's, from a sign-off run that
 ended before all its checks had finished.
+
+Run 07c's timing is sign-off's own, on extracted parasitics, from the whole
+sign-off run of commit d81cfcb (SIGNOFF OPEN: clocks and rtl open). Its area
+is sign-off's cell area.

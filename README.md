@@ -13,46 +13,47 @@ six facing macro pairs stand flush with the south edge at the east end.*
 
 ## Status
 
-The design is **not signed off**. Run 06 rebuilt ldec from the floorplan with the flow of commit 6c99271 (RTL freeze
-55dd8b4) to GDS: detailed routing ended with no violation, and the routed-database ECO took setup at SS from -9.8 to
-+2.4 ps. `make signoff` then ran, but the session ended before the sign-off command had finished its gatesim, rtl,
-routing, drc, ir, clocks, sdc, constrained, exceptions, mutants and goals checks, so there is no verdict from it. Of
-the checks that finished, slack, timing at both corners and modes, power, equiv, macros and the placement and
-structure checks passed. Electrical (one pin 24.5 ps over the slew limit) and lvs (18 M2 shapes missing from the
-GDS) are open, and slack failed only because its pending row was stale (now removed). The figures come from the
-runs recorded in [runs/](runs/README.rst), at the commits named.
+The design is **not signed off**: `make signoff` of run 07 (flow of commit d81cfcb on run 06's routed database, RTL
+freeze 55dd8b4) ended **SIGNOFF OPEN**, 26 checks passed, with two open items, both in signoff/pending: clocks
+(20 of 19,601 register clock pins over 60 ps of slew at TT, worst 126.7 ps, on four leaf nets of gated branches) and
+the rtl check (a tool item; the project's miter stands in and passed). Routing, drc, lvs, electrical, slack in both
+modes at every corner, ir, power, gatesim on both netlists, mutants, coverage and the rest passed. The project's own
+checks in `make signoff` passed (status 0). runs/signoff.csv was renewed from that run (--record). The figures come
+from the runs recorded in [runs/](runs/README.rst), at the commits named.
 
 **RTL freeze: commit 55dd8b4.** An RTL change after it names its reason (a report, a review finding or a failing
 test) in its commit. One failing test now gives such a reason: the input ready rule (below).
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | +2.4 ps (func), +272.7 ps (shift), extracted, sign-off's timing; macro paths are estimates (typical-only SRAM view, 10% derate) | 06 | 6c99271 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +7.3 ps at FF, +10.8 ps at SS, extracted | 06 | 6c99271 |
-| port registers' clock arrival | within 53 ps of the mean | 32.8 ps at SS, 24.4 ps at FF, extracted (clock_report.tcl); sign-off's clocks check did not finish | 06 | 6c99271 |
-| clock-pin slew at TT | at most 60 ps | none over 60 ps after the tree, placement parasitics; sign-off's check did not finish | 06 | 6c99271 |
-| clock insertion at SS | mean at most 520 ps (specification) | 507.2 ps, spread 183.5 ps, extracted | 06 | 6c99271 |
-| slew at SS | at most 320 ps | one pin at 344.5 ps (place12176/A), both modes | 06 | 6c99271 |
-| throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 06 | 6c99271 |
+| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | +2.4 ps (func), sign-off's timing on extracted parasitics; macro paths are estimates (typical-only SRAM view, 10% derate) | 07 | d81cfcb |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +7.3 ps, extracted | 07 | d81cfcb |
+| port registers' clock arrival | within 53 ps of the mean | passed in sign-off; 32.8 ps at SS, 24.4 ps at FF (clock_report.tcl) | 07 | d81cfcb |
+| clock-pin slew at TT | at most 60 ps | **open**: 20 of 19,601 pins over, worst 126.7 ps (leaf wire of gated branches) | 07 | d81cfcb |
+| clock insertion at SS | mean at most 520 ps (specification) | 507.2 ps, spread 183.5 ps, extracted | 07 | d81cfcb |
+| slew at SS | at most 320 ps | passed (the one miss of run 06 mended by the ECO: 344.5 to 284.2 ps) | 07 | d81cfcb |
+| throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 07 | d81cfcb |
 | cells | about 50,000 (estimate) | 56,573 synthesized (INPUT_DEPTH 2, the smallest depth) | 04 | 55dd8b4 |
 | starting utilization | 50% (ldec), 55% (ldec_narrow) | 50.0% at the floorplan; placement density target 0.40 | 06 | 6c99271 |
-| signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 928 mm, 0 router violations; lvs found 18 M2 shapes missing from the GDS | 06 | 6c99271 |
-| static IR drop | at most 3% per rail | 2.52% (17.6 mV) in run 04; run 06's ir check did not finish | 04 | 55dd8b4 |
+| signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 928 mm, routing, drc and lvs passed | 07 | d81cfcb |
+| static IR drop | at most 3% per rail | passed (ir check) | 07 | d81cfcb |
+| power at TT | estimate | 91.5 mW (SRAM power from Liberty: an estimate) | 07 | d81cfcb |
 | coverage | 90% of lines and branches | 99.57% and 99.66% | 06 | 6c99271 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (CI) | CI | e7e7e55 |
-| netlist against the RTL | own miter (stands in for the rtl check) | all 80,967 points equal, synthesized and final netlists; a planted fault refused | 06 | 6c99271 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 07 | d81cfcb |
+| netlist against the RTL | own miter (stands in for the rtl check) | all 80,967 points equal, synthesized and final netlists; a planted fault refused | 07 | d81cfcb |
 
-Closed: the specification (doc/), the reference model and vectors, the RTL at full size, the testbench with its
-eleven runs, coverage and mutants, gate-level simulation of the synthesized and final netlists (run 04), the
-four-state reset check, constraints for both modes with the proven write-data hold exception, scan stitching and the
-scan shift simulation of every chain on the final netlist, the clock tree, global and detailed routing with no
-violation, the routed-database ECO, setup and hold on extracted parasitics in both modes, power, the RTL miter, and
-the pin-list comparison of the two outlines at placement.
+Closed for ldec: the specification (doc/), the reference model and vectors, the RTL at full size, the testbench,
+coverage and mutants, gate-level simulation of both netlists, the four-state reset check, constraints for both modes
+with the proven write-data hold exception, scan stitching and the scan shift of every chain on the final netlist,
+routing with no violation, the routed-database ECO (threshold-voltage swaps and a metal-free driver resize, the
+router's patches kept), setup, hold, electrical, IR drop, drc and lvs on the final layout, the RTL miter, the
+hand-off views and the pin-list comparison at placement.
 
-Open: one slew miss, 18 M2 shapes missing from the GDS (lvs), the unfinished checks of run 06's sign-off, and the
-narrowed revision, whose global route did not remove its overflow in the channel of the third macro pair. The rtl
-check stays a tool item: it pairs registers by names that its reading of the RTL and synthesis give differently, and
-scripts/check_rtl_miter.sh (`make rtl-miter`) stands in for it. A known miss of the testbench stays in: with one of
+Open: clock-pin slew at TT on four gated leaves (the fix is a smaller leaf span in the tree, which needs the tree and
+routing again); the rtl check, a tool item (it pairs registers by names that its reading of the RTL and synthesis
+give differently; scripts/check_rtl_miter.sh, `make rtl-miter`, stands in); the narrowed revision, whose global route
+still overflows at the west face of the macro field (runs/07_eco_and_narrow.rst), so it is not routed and its views
+and final pin comparison are not made; release 1.0 is not made. A known miss of the testbench stays in: with one of
 two entries taken, the frozen RTL holds fe_word_ready and fe_desc_ready low for a cycle while the slot has room
 (scripts/check_ready_rule.sh, which CI requires to fail until the RTL changes). Every open item stands in
 signoff/pending with its figure.
