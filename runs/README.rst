@@ -45,3 +45,6 @@ ended before all its checks had finished.
 Run 07c's timing is sign-off's own, on extracted parasitics, from the whole
 sign-off run of commit d81cfcb (SIGNOFF OPEN: clocks and rtl open). Its area
 is sign-off's cell area.
+
+Run 07a used commit 3927366's flow/macros.tcl without its partial blockages
+(banks paired by copy only); 07b used the commit as it stands.

@@ -8,7 +8,7 @@ outline that gives up a strip along the north edge.
 
 ![ldec after routing](runs/ldec_routed.png)
 
-*ldec routed (run 06, commit 6c99271): macros in blue, scan flops in orange, other cells in green, pins in red. The
+*ldec routed (run 06, commit 6c99271; run 07 keeps this routing and changes one cell): macros in blue, scan flops in orange, other cells in green, pins in red. The
 six facing macro pairs stand flush with the south edge at the east end.*
 
 ## Status
