@@ -11,7 +11,7 @@ SHELL       := /bin/bash
 
 BUILD       := $(CURDIR)/build
 WORK_HOME   := $(BUILD)/orfs
-NUM_CORES   := 8
+NUM_CORES   := 12
 
 # The platform resets DONT_USE_CELLS, so the scan-less DFFHQx4 is barred on the
 # command line. Its QN twin DFFHQN then maps every flop, and scan_swap.tcl turns

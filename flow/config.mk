@@ -109,6 +109,7 @@ export SCAN_CHAIN_FILE                     = $(PROJECT_DIR)/build/flow/scan_chai
 SCAN_CHAIN_MODE_ldec                       = write
 SCAN_CHAIN_MODE_ldec_narrow                = replay
 export SCAN_CHAIN_MODE                     = $(SCAN_CHAIN_MODE_$(LEVEL))
+export PRE_DETAIL_PLACE_TCL                = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL               = $(FLOW_DIR)/global_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL   = $(FLOW_DIR)/global_connect.tcl
 

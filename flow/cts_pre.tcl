@@ -6,6 +6,9 @@
 # so its buffers are sized for M5.
 set_wire_rc -clock -layer M5
 
+# Clock gates, clock buffers and scan flops keep their padding (padding.tcl).
+source [file join [file dirname [info script]] padding.tcl]
+
 # The tree builder would give the twelve SRAMs a macro tree of their own,
 # clocked well ahead of the flops. Their clock pins leave the net now and join
 # a leaf of the register tree once it is built (cts_post.tcl).

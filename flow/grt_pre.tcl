@@ -6,3 +6,6 @@
 # pass while holding 17% of the wire, so global route leaves half of its tracks
 # to pin access. The other layers keep the platform's 0.25.
 set_global_routing_layer_adjustment M2 0.50
+
+# Clock gates, clock buffers and scan flops keep their padding (padding.tcl).
+source [file join [file dirname [info script]] padding.tcl]
