@@ -255,8 +255,26 @@ third pair (run 06). ldec_narrow therefore pairs the banks by copy: slots 0
 and 2, then 1 and 3, of copy 1 in pairs 2 and 3, and the same of copy 2 in
 pairs 4 and 5. 83 of the 202 gates then take both inputs from one channel,
 and the others reach over one pair instead of up to three. Copy 1 stands
-nearer the logic. The write bus and the loop's repeaters keep the strip. The
-logic region (about 241 um) holds, from west to east, the AHB slave, crossing and registers, then
+nearer the logic. The write bus and the loop's repeaters keep the strip.
+
+Every wire between the logic region and the field crosses the first bank,
+either over it on M6 (M1 to M4 are the macro's own, M8 carries power) or
+through the strip. On routed ldec (run 07) 692 nets cross the middle of that
+bank: about 400 on M6, about 25 per 5 um of height, which is what global
+route's M6 capacity over a bank allows (3 to 6 tracks per 0.57 um after the
+platform's 0.25 adjustment and the M6 straps), and 350 in the 18 um strip on
+M2, M4 and M6. An 8.5 um strip has room for about 135 of them, so
+ldec_narrow cannot carry what ldec puts into the field, and the field must
+hold only the banks' own logic: the merged entry selects, the pair's write
+registers, the macro inputs' drivers and hold buffers, about a fifth of a
+channel's area. Global placement of ldec_narrow is therefore held to 20%
+density over all six channels and over the whole strip over the field, by
+partial blockages that go once global placement is done, so that the tree and
+the repairs may still use the room. With them, global route of ldec_narrow
+ended with no overflow (run 08); its wire is 1,428 mm against ldec's 1,082,
+since the logic region of 241 um now holds all the rest.
+
+The logic region (about 241 um) holds, from west to east, the AHB slave, crossing and registers, then
 the input buffers and descriptor queues under their north pins with the
 packers over their south pins, then the turn pipeline and the context maps
 against the macro field.

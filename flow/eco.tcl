@@ -273,13 +273,15 @@ if {$corner eq "slow"} {
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 }
 
+# The swaps name each cell as the database does (brackets escaped), since
+# eco_apply.py looks them up there.
 set swaps [file rootname [dict get $options -out]].swaps
 set handle [open $swaps w]
 set count 0
 dict for {name master} $::initial_master {
     set now [get_property [get_cells $name] ref_name]
     if {$now ne $master} {
-        puts $handle "$name $master $now"
+        puts $handle "[[sta::sta_to_db_inst [get_cells $name]] getName] $master $now"
         incr count
     }
 }
