@@ -36,7 +36,7 @@ CHECK        = openroad -no_splash -no_init -exit -threads 1 scripts/check_floor
 CHECK_STAGE ?= 3_3_place_gp
 
 .PHONY: all synth floorplan place place-repair narrow-floorplan narrow-place narrow-place-repair \
-        cts grt route gds views signoff rtl-miter rtl-miter-fault narrow-route narrow-gds clock-report scan-shift scan-shift-fault \
+        cts grt route gds views signoff signoff-ldec signoff-narrow rtl-miter rtl-miter-fault narrow-route narrow-gds clock-report scan-shift scan-shift-fault \
         ci-flow check-floorplan check-floorplan-narrow check-floorplan-fault power-sources clean-flow \
         narrow-views pins pins-ldec pins-narrow compare-pins compare-pins-fault
 
@@ -261,7 +261,7 @@ scan-shift-fault: $(LDEC)/6_final.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# From a clean checkout this rebuilds ldec to GDS, then runs the sign-off
+# signoff-ldec: from a clean checkout this rebuilds ldec to GDS, then runs the sign-off
 # command, writes the hand-off views and runs the project's own checks:
 # clock figures, cell count and SLVT share, utilization and floorplan, scan
 # shift through every chain (and a cut chain refused), the four-state reset
@@ -270,7 +270,16 @@ scan-shift-fault: $(LDEC)/6_final.odb
 SIGNOFF_ARGS ?=
 CHECKS      := $(BUILD)/checks
 
-signoff: $(LDEC)/6_final.gds
+# make signoff signs off ldec and then ldec_narrow; each half runs to its
+# end whatever the other gave, and the target fails if either failed.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-ldec || status=1; \
+	$(MAKE) --no-print-directory signoff-narrow || status=1; \
+	echo "make signoff (both revisions): status $$status"; \
+	exit $$status
+
+signoff-ldec: $(LDEC)/6_final.gds
 	mkdir -p $(CHECKS); status=0; \
 	signoff run signoff/ldec.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ldec_full \
 	    > $(CHECKS)/signoff.log 2>&1 & signoff_job=$$!; \
@@ -289,7 +298,20 @@ signoff: $(LDEC)/6_final.gds
 	grep -E '^RTL MITER|refused' $(CHECKS)/rtl_miter.log; \
 	wait $$signoff_job || status=1; \
 	tail -40 $(CHECKS)/signoff.log; \
-	echo "make signoff: status $$status"; \
+	echo "make signoff-ldec: status $$status"; \
+	exit $$status
+
+# ldec_narrow: its sign-off run, its views, its floorplan check against ldec,
+# and the comparison of the two final pin lists.
+signoff-narrow: $(NARROW)/6_final.gds $(LDEC)/6_final.gds
+	mkdir -p $(CHECKS); status=0; \
+	signoff run signoff/ldec_narrow.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ldec_narrow_full \
+	    > $(CHECKS)/signoff_narrow.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory narrow-views > $(CHECKS)/views_narrow.log 2>&1 || { status=1; echo "narrow views FAIL"; }; \
+	$(MAKE) --no-print-directory check-floorplan-narrow CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory compare-pins PIN_STAGE=6_final || status=1; \
+	tail -40 $(CHECKS)/signoff_narrow.log; \
+	echo "make signoff-narrow: status $$status"; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -4,8 +4,9 @@
 #
 # openroad -python flow/eco_resize.py IN.odb PLAN.txt OUT.odb
 #
-# Each line of the plan (flow/eco_resize.tcl) names a cell and a stronger
-# master of the same function and threshold voltage. The cell keeps its
+# Each line of the plan (flow/eco_resize.tcl) names a cell, its master, and
+# stronger masters of the same function and threshold voltage in the order to
+# try; the first that meets the conditions below is made. The cell keeps its
 # origin and orientation, so its wires stay as they are, which holds only if
 #   - every via or wire end of its nets that lands on one of its old pin
 #     shapes also lands on the same pin of the new master,
@@ -87,6 +88,70 @@ def wire_points(net):
     return points
 
 
+def check(block, inst, old_master, new_master, name, old_name, new_name):
+    """Reasons why new_master cannot replace inst with its wires kept, the
+    filler cells under the new outline, and that outline."""
+    if sorted(m.getName() for m in old_master.getMTerms()) != sorted(m.getName() for m in new_master.getMTerms()):
+        fail(f"{old_name} and {new_name} have different pins")
+
+    if inst.getOrient() not in ("R0", "MX"):
+        return [f"orientation {inst.getOrient()} would move its pins"], [], None
+    old_pins = transformed_pin_boxes(inst, old_master)
+    new_pins = transformed_pin_boxes(inst, new_master)
+    reasons = []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        pin = iterm.getMTerm().getName()
+        if net is None or pin not in old_pins:
+            continue
+        for layer, x, y in wire_points(net):
+            if layer == "M1" and inside(old_pins[pin], x, y) and not inside(new_pins.get(pin, []), x, y):
+                reasons.append(f"pin {pin}: the wire of {net.getName()} at {x} {y} leaves the new pin")
+
+    # The new outline, from the origin and orientation.
+    box = inst.getBBox()
+    old_rect = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    new_rect = place_rect(inst, new_master, 0, 0, new_master.getWidth(), new_master.getHeight())
+    if new_rect.yMin() != old_rect.yMin() or new_rect.yMax() != old_rect.yMax():
+        reasons.append("the new outline is not in the old row")
+    covered = []
+    for other in block.getInsts():
+        if other.getName() == name:
+            continue
+        other_box = other.getBBox()
+        if (other_box.xMax() <= new_rect.xMin() or other_box.xMin() >= new_rect.xMax()
+                or other_box.yMax() <= new_rect.yMin() or other_box.yMin() >= new_rect.yMax()):
+            continue
+        if not other.getMaster().getName().startswith(FILLER_PREFIXES):
+            reasons.append(f"the new outline covers {other.getName()} ({other.getMaster().getName()})")
+        else:
+            covered.append(other)
+
+    # Wires of other nets on M1 or V1 inside the new outline. Signal
+    # routing starts on M2, so M1 and V1 serve pin access alone, and only
+    # nets with a pin within 2 um can have them there.
+    own = {iterm.getNet().getName() for iterm in inst.getITerms() if iterm.getNet() is not None}
+    near = {}
+    reach = 2000
+    for other in block.getInsts():
+        other_box = other.getBBox()
+        if (other_box.xMax() < new_rect.xMin() - reach or other_box.xMin() > new_rect.xMax() + reach
+                or other_box.yMax() < new_rect.yMin() - reach or other_box.yMin() > new_rect.yMax() + reach):
+            continue
+        for iterm in other.getITerms():
+            net = iterm.getNet()
+            if net is not None and net.getName() not in own and net.getSigType() not in ("POWER", "GROUND"):
+                near[net.getName()] = net
+    for net in near.values():
+        for layer, x, y in wire_points(net):
+            if (layer == "M1" or layer.startswith("V:VIA12")) and \
+                    new_rect.xMin() <= x <= new_rect.xMax() and new_rect.yMin() <= y <= new_rect.yMax():
+                reasons.append(f"net {net.getName()} has M1 or V1 at {x} {y} inside the new outline")
+                break
+    print(f"eco resize: {name}: {len(near)} nets with pins within 2 um checked for M1 and V1")
+    return reasons, covered, new_rect
+
+
 def main():
     if len(sys.argv) != 4:
         fail("usage: openroad -python eco_resize.py IN.odb PLAN.txt OUT.odb")
@@ -103,81 +168,30 @@ def main():
         fail("the block has no VDD or VSS net")
     resized = 0
     for fields in lines:
-        if len(fields) != 3:
+        if len(fields) < 3:
             fail(f"unreadable plan line: {' '.join(fields)}")
-        name, old_name, new_name = fields
+        name, old_name = fields[0], fields[1]
         inst = block.findInst(name)
         if inst is None:
             fail(f"no cell {name}")
-        new_master = database.findMaster(new_name)
-        if new_master is None:
-            fail(f"no master {new_name}")
         old_master = inst.getMaster()
         if old_master.getName() != old_name:
             fail(f"{name} is a {old_master.getName()}, not a {old_name}")
-        if sorted(m.getName() for m in old_master.getMTerms()) != sorted(m.getName() for m in new_master.getMTerms()):
-            fail(f"{old_name} and {new_name} have different pins")
-
-        if inst.getOrient() not in ("R0", "MX"):
-            print(f"eco resize: {name} left as {old_name}: orientation {inst.getOrient()} would move its pins")
+        chosen = None
+        for new_name in fields[2:]:
+            new_master = database.findMaster(new_name)
+            if new_master is None:
+                fail(f"no master {new_name}")
+            reasons, covered, new_rect = check(block, inst, old_master, new_master, name, old_name, new_name)
+            if reasons:
+                print(f"eco resize: {name} not made a {new_name}: " + "; ".join(reasons[:4]))
+                continue
+            chosen = (new_name, new_master, covered, new_rect)
+            break
+        if chosen is None:
+            print(f"eco resize: {name} left as {old_name}: no planned master fits")
             continue
-        old_pins = transformed_pin_boxes(inst, old_master)
-        new_pins = transformed_pin_boxes(inst, new_master)
-        reasons = []
-        for iterm in inst.getITerms():
-            net = iterm.getNet()
-            pin = iterm.getMTerm().getName()
-            if net is None or pin not in old_pins:
-                continue
-            for layer, x, y in wire_points(net):
-                if layer == "M1" and inside(old_pins[pin], x, y) and not inside(new_pins.get(pin, []), x, y):
-                    reasons.append(f"pin {pin}: the wire of {net.getName()} at {x} {y} leaves the new pin")
-
-        # The new outline, from the origin and orientation.
-        box = inst.getBBox()
-        old_rect = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
-        new_rect = place_rect(inst, new_master, 0, 0, new_master.getWidth(), new_master.getHeight())
-        if new_rect.yMin() != old_rect.yMin() or new_rect.yMax() != old_rect.yMax():
-            reasons.append("the new outline is not in the old row")
-        covered = []
-        for other in block.getInsts():
-            if other.getName() == name:
-                continue
-            other_box = other.getBBox()
-            if (other_box.xMax() <= new_rect.xMin() or other_box.xMin() >= new_rect.xMax()
-                    or other_box.yMax() <= new_rect.yMin() or other_box.yMin() >= new_rect.yMax()):
-                continue
-            if not other.getMaster().getName().startswith(FILLER_PREFIXES):
-                reasons.append(f"the new outline covers {other.getName()} ({other.getMaster().getName()})")
-            else:
-                covered.append(other)
-
-        # Wires of other nets on M1 or V1 inside the new outline. Signal
-        # routing starts on M2, so M1 and V1 serve pin access alone, and only
-        # nets with a pin within 2 um can have them there.
-        own = {iterm.getNet().getName() for iterm in inst.getITerms() if iterm.getNet() is not None}
-        near = {}
-        reach = 2000
-        for other in block.getInsts():
-            other_box = other.getBBox()
-            if (other_box.xMax() < new_rect.xMin() - reach or other_box.xMin() > new_rect.xMax() + reach
-                    or other_box.yMax() < new_rect.yMin() - reach or other_box.yMin() > new_rect.yMax() + reach):
-                continue
-            for iterm in other.getITerms():
-                net = iterm.getNet()
-                if net is not None and net.getName() not in own and net.getSigType() not in ("POWER", "GROUND"):
-                    near[net.getName()] = net
-        for net in near.values():
-            for layer, x, y in wire_points(net):
-                if (layer == "M1" or layer.startswith("V:VIA12")) and \
-                        new_rect.xMin() <= x <= new_rect.xMax() and new_rect.yMin() <= y <= new_rect.yMax():
-                    reasons.append(f"net {net.getName()} has M1 or V1 at {x} {y} inside the new outline")
-                    break
-        print(f"eco resize: {name}: {len(near)} nets with pins within 2 um checked for M1 and V1")
-
-        if reasons:
-            print(f"eco resize: {name} left as {old_name}: " + "; ".join(reasons[:4]))
-            continue
+        new_name, new_master, covered, new_rect = chosen
 
         # Free the gained width, swap, and fill the rest of the gap again.
         span_min = min([new_rect.xMin()] + [c.getBBox().xMin() for c in covered])

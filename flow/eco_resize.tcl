@@ -9,8 +9,10 @@
 # limit at SS is mended by a stronger buffer or inverter of the same
 # threshold voltage. Run 06 left one: place12176/A at 344.5 ps against 320,
 # at the end of 173 um of wire from a BUFx3 (324.7 ps once its driver was
-# swapped to SLVT). The smallest stronger cell that brings the worst load
-# pin under 90% of the limit on the slow session's extraction is chosen.
+# swapped to SLVT). Every stronger size is tried on the slow session's
+# extraction; those that bring the worst load pin under 90% of the limit are
+# planned first, smallest first, then those under 95%, lowest slew first, and
+# flow/eco_resize.py makes the first that fits among its neighbours.
 #
 # An incremental detailed route of the routed block to connect a resized
 # cell took 39 GB and was still in its first pass after 16 minutes, so the
@@ -111,31 +113,40 @@ dict for {name limit} [slew_violators] {
     }
     set ladder [dict get $ladders $kind]
     set start [lsearch -exact $ladder $size]
-    set picked ""
+    # Every stronger size is tried on the old wires. Those under 90% of the
+    # limit come first, smallest first, since the new pins change the wires a
+    # little; those under 95% follow, lowest slew first, for when no size of
+    # the first tier fits among its neighbours (run 08: BUFx12 was the only
+    # size under 90% for place12177, and its outline covered a NOR3x1).
+    set first {}
+    set second {}
     foreach bigger [lrange $ladder [expr {$start + 1}] end] {
         replace_cell $cell ${bigger}_ASAP7_75t_$vt
-        # Aim at 90% of the 320 ps limit, since the new pins change the
-        # wires a little.
-        if {[worst_load_slew $net] < 0.90 * $limit} {
-            set picked ${bigger}_ASAP7_75t_$vt
-            break
+        set slew [worst_load_slew $net]
+        if {$slew < 0.90 * $limit} {
+            lappend first ${bigger}_ASAP7_75t_$vt
+        } elseif {$slew < 0.95 * $limit} {
+            lappend second [list ${bigger}_ASAP7_75t_$vt $slew]
         }
+        puts [format "eco resize: %s as %s: %.1f ps at %s on the old wires" \
+                  [get_full_name $cell] ${bigger}_ASAP7_75t_$vt $slew $name]
     }
-    if {$picked eq ""} {
-        replace_cell $cell $master
-        puts "eco resize: $name: no $kind of $vt meets 90% of the limit; left"
+    replace_cell $cell $master
+    set picked [concat $first [lmap entry [lsort -real -index 1 $second] {lindex $entry 0}]]
+    if {![llength $picked]} {
+        puts "eco resize: $name: no $kind of $vt meets 95% of the limit; left"
         continue
     }
     dict set chosen [get_full_name $cell] [list $master $picked]
-    puts [format "eco resize: %s %s -> %s (slew at %s now %.1f ps on the old wires)" \
-              [get_full_name $cell] $master $picked $name [get_property $pin slew_max]]
+    puts "eco resize: [get_full_name $cell] $master -> [join $picked {, }], tried in that order"
 }
 
-# The plan: one line a cell, "name old_master new_master". The resize
-# itself, which must keep every wire, is flow/eco_resize.py's.
+# The plan: one line a cell, "name old_master new_master...", the new masters
+# in the order to try. The resize itself, which must keep every wire, is
+# flow/eco_resize.py's, and it makes the first that fits.
 set plan [open [dict get $options -plan] w]
 dict for {name swap} $chosen {
-    puts $plan "$name [lindex $swap 0] [lindex $swap 1]"
+    puts $plan "$name [lindex $swap 0] [join [lindex $swap 1] { }]"
 }
 close $plan
 puts "eco resize: [dict size $chosen] cells planned in [dict get $options -plan]"

@@ -122,23 +122,25 @@ for {set pair 0} {$pair < 6} {incr pair} {
 # ----------------------------------------------------------------------------
 
 # With the banks paired by copy, ldec_narrow's global route still overflowed
-# (run 07): 4,715 of 10,000 reported overflowing cells lay at x = 375 to 400
-# um, over the macros between the channels of pairs 2 and 3, all horizontal,
-# over the whole height. Global placement had filled the channels of pairs 2
-# to 5 and the strip over them with context-map rows and other logic of the
-# region west of the field (about 4,000 cells); every wire of theirs to the
-# west crosses the macros on M6, the only free horizontal layer there, or the
-# 8.5 um strip. The channels need room only for the banks' own logic (the
-# merged entry selects of copies 1 and 2, the write registers of the pair,
-# the macro inputs' drivers and hold buffers), about a fifth of their area.
-# So partial blockages of 20% hold global placement to that over the channels
-# of pairs 2 to 5 and the strip north of them. The detailed placer takes any
-# blockage that is not soft as full, so scan_stitch.tcl removes them once
-# global placement is done; the later stages' buffers may then use the room.
+# (run 07): global placement had filled the channels and the strip over them
+# with context-map rows and other logic of the region west of the field, and
+# every wire of theirs to the west crosses the macros on M6, the only free
+# horizontal layer there, or the 8.5 um strip. On routed ldec, 692 nets cross
+# the first bank: about 400 on M6, which is what global route's M6 capacity
+# over a bank allows, and 350 in the 18 um strip, of which the narrowed strip
+# keeps room for about 135. The channels need room only for the banks' own
+# logic (the merged entry selects, the write registers of the pair, the macro
+# inputs' drivers and hold buffers), about a fifth of their area. So partial
+# blockages of 20% hold global placement to that over all six channels and the
+# whole strip over the field (run 07b left pairs 0 and 1 open, and global
+# route then overflowed over pair 0's west bank; run 08 routed globally with
+# no overflow). The detailed placer takes any blockage that is not soft as
+# full, so scan_stitch.tcl removes them once global placement is done; the
+# later stages' buffers may then use the room.
 if {[info exists ::env(DESIGN_NICKNAME)] && $::env(DESIGN_NICKNAME) eq "ldec_narrow"} {
     set partial_density 20.0
     set core_north [expr {double([$core yMax]) / $dbu}]
-    for {set pair 2} {$pair < 6} {incr pair} {
+    for {set pair 0} {$pair < 6} {incr pair} {
         set channel_west [expr {$field_west + $pair * ($pair_width + $back_gap) + $macro_width}]
         set blockage [odb::dbBlockage_create $block \
             [expr {round($channel_west * $dbu)}] [expr {round($core_south * $dbu)}] \
@@ -146,10 +148,10 @@ if {[info exists ::env(DESIGN_NICKNAME)] && $::env(DESIGN_NICKNAME) eq "ldec_nar
             [expr {round(($macro_top - $mouth_depth) * $dbu)}]]
         $blockage setMaxDensity $partial_density
     }
-    set strip_west [expr {$field_west + 2 * ($pair_width + $back_gap) - $back_gap}]
+    set strip_west $field_west
     set blockage [odb::dbBlockage_create $block \
         [expr {round($strip_west * $dbu)}] [expr {round(($macro_top + 2.0) * $dbu)}] \
         [$core xMax] [$core yMax]]
     $blockage setMaxDensity $partial_density
-    puts "macros: partial blockages of $partial_density% over channels 2 to 5 and the strip east of $strip_west um"
+    puts "macros: partial blockages of $partial_density% over channels 0 to 5 and the strip east of $strip_west um"
 }

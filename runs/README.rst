@@ -30,6 +30,8 @@ run  level          commit       stage reached         WNS      TNS       hold  
 07a  ldec_narrow    3927366      global route, stopped \-       \-        \-      >0       \-     \-       07_eco_and_narrow.rst
 07b  ldec_narrow    3927366      global route, stopped \-       \-        \-      >0       \-     \-       07_eco_and_narrow.rst
 07c  ldec           d81cfcb      GDS, ECO, sign-off    +2.4     0         +7.3    0        0      12,365   07_eco_and_narrow.rst
+08a  ldec           8020742      GDS, ECO, sign-off    +10.6    0         -2.1    0        0      12,520   08_leaf_split_and_narrow_field.rst
+08b  ldec_narrow    (see record) global route          -147.5   -2,534    \-      0        \-     \-       08_leaf_split_and_narrow_field.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -48,3 +50,7 @@ is sign-off's cell area.
 
 Run 07a used commit 3927366's flow/macros.tcl without its partial blockages
 (banks paired by copy only); 07b used the commit as it stands.
+
+Run 08a's timing is sign-off's own (SIGNOFF FAIL: slack and electrical failed, clocks and rtl open), on extracted
+parasitics, from `make signoff` of the flow of commit 8020742. Run 08b used that flow with flow/macros.tcl as committed
+after it (partial blockages over all six channels and the whole strip).

@@ -1,15 +1,15 @@
 name,figure,value
 ldec,bench_literals_per_kcycle,2003
-ldec,cell_area_um2,12365
+ldec,cell_area_um2,12520.4
 ldec,core_area_um2,55358.4
 ldec,die_area_um2,58126.7
 ldec,excepted_endpoints,3512
 ldec,exceptions,16
-ldec,hold_slack_ns,0.0073
+ldec,hold_slack_ns,-0.002123
 ldec,max_delays_ns,5.0666
 ldec,period_ns,1.0666
-ldec,power_mw,91.5487
-ldec,setup_slack_ns,0.002366
+ldec,power_mw,91.6022
+ldec,setup_slack_ns,0.010647
 ldec,synth_cells,56573
 ldec,timed_endpoints,82604
-ldec,wire_length_um,927796
+ldec,wire_length_um,935568

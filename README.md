@@ -8,36 +8,40 @@ outline that gives up a strip along the north edge.
 
 ![ldec after routing](runs/ldec_routed.png)
 
-*ldec routed (run 06, commit 6c99271; run 07 keeps this routing and changes one cell): macros in blue, scan flops in orange, other cells in green, pins in red. The
-six facing macro pairs stand flush with the south edge at the east end.*
+*ldec routed (run 08, flow of commit 8020742): macros in blue, scan flops in orange, other cells in green, pins in red.
+The six facing macro pairs stand flush with the south edge at the east end.*
 
 ## Status
 
-The design is **not signed off**: `make signoff` of run 07 (flow of commit d81cfcb on run 06's routed database, RTL
-freeze 55dd8b4) ended **SIGNOFF OPEN**, 26 checks passed, with two open items, both in signoff/pending: clocks
-(20 of 19,601 register clock pins over 60 ps of slew at TT, worst 126.7 ps, on four leaf nets of gated branches) and
-the rtl check (a tool item; the project's miter stands in and passed). Routing, drc, lvs, electrical, slack in both
-modes at every corner, ir, power, gatesim on both netlists, mutants, coverage and the rest passed. The project's own
-checks in `make signoff` passed (status 0). runs/signoff.csv was renewed from that run (--record). The figures come
-from the runs recorded in [runs/](runs/README.rst), at the commits named.
+The design is **not signed off**. The latest whole sign-off, `make signoff SIGNOFF_ARGS=--record` of run 08 (flow of
+commit 8020742, RTL freeze 55dd8b4, new clock tree and routing), ended **SIGNOFF FAIL**, 24 checks passed: slack
+(hold -2.1 ps at FF on one table-write endpoint), electrical (one slew miss, 371.8 ps at SS against 320, place12176/A),
+clocks open (7 of 19,601 clock pins over 60 ps at TT, worst 64.4 ps; run 07 had 20, worst 126.7) and the rtl check, a
+tool item. Every open item stands in signoff/pending with its figure. runs/signoff.csv was renewed from run 08.
+Run 07 (flow d81cfcb on run 06's routing) had ended SIGNOFF OPEN with only clocks and rtl open; the committed flow now
+builds run 08's design. The project's own checks in `make signoff` passed in run 08. ldec_narrow reached global
+route with no overflow for the first time (run 08), with setup -147.5 ps there; it is not routed, so its sign-off,
+views, final pin comparison and release 1.0 are not made. After run 08, flow/eco_resize.tcl plans sizes under 95%
+of the slew limit as well (on run 08's slow database it made a BUFx8 for the slew miss); that has not been through
+sign-off.
 
 **RTL freeze: commit 55dd8b4.** An RTL change after it names its reason (a report, a review finding or a failing
 test) in its commit. One failing test now gives such a reason: the input ready rule (below).
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | +2.4 ps (func), sign-off's timing on extracted parasitics; macro paths are estimates (typical-only SRAM view, 10% derate) | 07 | d81cfcb |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +7.3 ps, extracted | 07 | d81cfcb |
-| port registers' clock arrival | within 53 ps of the mean | passed in sign-off; 32.8 ps at SS, 24.4 ps at FF (clock_report.tcl) | 07 | d81cfcb |
-| clock-pin slew at TT | at most 60 ps | **open**: 20 of 19,601 pins over, worst 126.7 ps (leaf wire of gated branches) | 07 | d81cfcb |
-| clock insertion at SS | mean at most 520 ps (specification) | 507.2 ps, spread 183.5 ps, extracted | 07 | d81cfcb |
-| slew at SS | at most 320 ps | passed (the one miss of run 06 mended by the ECO: 344.5 to 284.2 ps) | 07 | d81cfcb |
+| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | +10.6 ps (func), sign-off's timing on extracted parasitics; macro paths are estimates (typical-only SRAM view, 10% derate) | 08 | 8020742 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | **open**: -2.1 ps at FF on 1 of 39,535 endpoints, extracted | 08 | 8020742 |
+| port registers' clock arrival | within 53 ps of the mean | passed in sign-off; 37.7 ps at SS (clock_report.tcl) | 08 | 8020742 |
+| clock-pin slew at TT | at most 60 ps | **open**: 7 of 19,601 pins over, worst 64.4 ps (leaf wire of gated branches) | 08 | 8020742 |
+| clock insertion at SS | mean at most 520 ps (specification) | 510.5 ps, spread 250.1 ps, extracted | 08 | 8020742 |
+| slew at SS | at most 320 ps | **open**: place12176/A 371.8 ps (run 07's ECO had mended it; in run 08 the planned BUFx12 did not fit) | 08 | 8020742 |
 | throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 07 | d81cfcb |
 | cells | about 50,000 (estimate) | 56,573 synthesized (INPUT_DEPTH 2, the smallest depth) | 04 | 55dd8b4 |
 | starting utilization | 50% (ldec), 55% (ldec_narrow) | 50.0% at the floorplan; placement density target 0.40 | 06 | 6c99271 |
-| signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 928 mm, routing, drc and lvs passed | 07 | d81cfcb |
+| signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 935.6 mm, routing, drc and lvs passed | 08 | 8020742 |
 | static IR drop | at most 3% per rail | passed (ir check) | 07 | d81cfcb |
-| power at TT | estimate | 91.5 mW (SRAM power from Liberty: an estimate) | 07 | d81cfcb |
+| power at TT | estimate | 91.6 mW (SRAM power from Liberty: an estimate) | 08 | 8020742 |
 | coverage | 90% of lines and branches | 99.57% and 99.66% | 06 | 6c99271 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 07 | d81cfcb |
 | netlist against the RTL | own miter (stands in for the rtl check) | all 80,967 points equal, synthesized and final netlists; a planted fault refused | 07 | d81cfcb |
@@ -85,7 +89,9 @@ design, and the input ready rule (scripts/check_ready_rule.sh), which must still
 | `make compare-pins`, `make compare-pins-fault` | pin lists of both revisions compared (PIN_STAGE, default 6_final), and a bad list refused |
 | `make rtl-miter`, `make rtl-miter-fault` | synthesized and final netlists proved equal to the RTL register by register, and a netlist with one next state inverted refused |
 | `make scan-shift`, `make scan-shift-fault` | scan shift simulation of every chain, and the same with a cut chain |
-| `make signoff` | ldec from a clean checkout to GDS, then `signoff run`, the RTL miter, the views and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | `make signoff-ldec`, then `make signoff-narrow`; each runs whatever the other gave, and the target fails if either failed |
+| `make signoff-ldec` | ldec from a clean checkout to GDS, then `signoff run`, the RTL miter, the views and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff-narrow` | ldec_narrow to GDS, then `signoff run signoff/ldec_narrow.toml`, its views, its floorplan check against ldec and the comparison of the two final pin lists |
 | `python3 model/gen_vectors.py` | regenerates tests/cases/ |
 
 ## Layout of the repository
