@@ -36,31 +36,31 @@ test) in its commit. One failing test now gives such a reason: the input ready r
 | clock-pin slew at TT | at most 60 ps | **open**: 7 of 19,601 pins over, worst 64.4 ps (leaf wire of gated branches) | 08 | 8020742 |
 | clock insertion at SS | mean at most 520 ps (specification) | 510.5 ps, spread 250.1 ps, extracted | 08 | 8020742 |
 | slew at SS | at most 320 ps | **open**: place12176/A 371.8 ps (run 07's ECO had mended it; in run 08 the planned BUFx12 did not fit) | 08 | 8020742 |
-| throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 07 | d81cfcb |
+| throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 08 | 8020742 |
 | cells | about 50,000 (estimate) | 56,573 synthesized (INPUT_DEPTH 2, the smallest depth) | 04 | 55dd8b4 |
 | starting utilization | 50% (ldec), 55% (ldec_narrow) | 50.0% at the floorplan; placement density target 0.40 | 06 | 6c99271 |
 | signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 935.6 mm, routing, drc and lvs passed | 08 | 8020742 |
-| static IR drop | at most 3% per rail | passed (ir check) | 07 | d81cfcb |
+| static IR drop | at most 3% per rail | passed (ir check) | 08 | 8020742 |
 | power at TT | estimate | 91.6 mW (SRAM power from Liberty: an estimate) | 08 | 8020742 |
 | coverage | 90% of lines and branches | 99.57% and 99.66% | 06 | 6c99271 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 07 | d81cfcb |
-| netlist against the RTL | own miter (stands in for the rtl check) | all 80,967 points equal, synthesized and final netlists; a planted fault refused | 07 | d81cfcb |
+| netlist against the RTL | own miter (stands in for the rtl check) | all 80,967 points equal, synthesized and final netlists; a planted fault refused | 08 | 8020742 |
 
-Closed for ldec: the specification (doc/), the reference model and vectors, the RTL at full size, the testbench,
-coverage and mutants, gate-level simulation of both netlists, the four-state reset check, constraints for both modes
-with the proven write-data hold exception, scan stitching and the scan shift of every chain on the final netlist,
-routing with no violation, the routed-database ECO (threshold-voltage swaps and a metal-free driver resize, the
-router's patches kept), setup, hold, electrical, IR drop, drc and lvs on the final layout, the RTL miter, the
-hand-off views and the pin-list comparison at placement.
+Closed for ldec (run 08 unless stated): the specification (doc/), the reference model and vectors, the RTL at full
+size, the testbench, coverage and mutants, gate-level simulation of both netlists, the four-state reset check,
+constraints for both modes with the proven write-data hold exception, scan stitching and the scan shift of every chain
+on the final netlist, routing with no violation, setup at every corner, IR drop, drc and lvs on the final layout, the
+RTL miter, the hand-off views of ldec and the pin-list comparison at placement.
 
-Open: clock-pin slew at TT on four gated leaves (the fix is a smaller leaf span in the tree, which needs the tree and
-routing again); the rtl check, a tool item (it pairs registers by names that its reading of the RTL and synthesis
-give differently; scripts/check_rtl_miter.sh, `make rtl-miter`, stands in); the narrowed revision, whose global route
-still overflows at the west face of the macro field (runs/07_eco_and_narrow.rst), so it is not routed and its views
-and final pin comparison are not made; release 1.0 is not made. A known miss of the testbench stays in: with one of
-two entries taken, the frozen RTL holds fe_word_ready and fe_desc_ready low for a cycle while the slot has room
-(scripts/check_ready_rule.sh, which CI requires to fail until the RTL changes). Every open item stands in
-signoff/pending with its figure.
+Open for ldec: hold, -2.1 ps at FF on one table-write endpoint (split clock buffers landed on port-register branches
+after they were balanced); one slew miss at SS, 371.8 ps at place12176/A (the planned resize did not fit; the ECO now
+also tries smaller sizes, not yet through sign-off); clock-pin slew at TT, 7 pins over 60 ps, worst 64.4 ps; the rtl
+check, a tool item (it pairs registers by names that its reading of the RTL and synthesis give differently;
+scripts/check_rtl_miter.sh, `make rtl-miter`, stands in). Open for ldec_narrow: global route has no overflow (run
+08) but setup is -147.5 ps there; it is not routed, so its sign-off, views and final pin comparison are not made.
+Release 1.0 is not made. A known miss of the testbench stays in: with one of two entries taken, the frozen RTL holds
+fe_word_ready and fe_desc_ready low for a cycle while the slot has room (scripts/check_ready_rule.sh, which CI requires
+to fail until the RTL changes). Every open item stands in signoff/pending with its figure.
 
 ## Tools
 
