@@ -43,7 +43,7 @@ test) in its commit. One failing test now gives such a reason: the input ready r
 | static IR drop | at most 3% per rail | passed (ir check) | 08 | 8020742 |
 | power at TT | estimate | 91.6 mW (SRAM power from Liberty: an estimate) | 08 | 8020742 |
 | coverage | 90% of lines and branches | 99.57% and 99.66% | 06 | 6c99271 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 07 | d81cfcb |
+| mutants | 26 of 30, 14 of 20 in control | passed (one survivor, 5, as before) | 08 | 8020742 |
 | netlist against the RTL | own miter (stands in for the rtl check) | all 80,967 points equal, synthesized and final netlists; a planted fault refused | 08 | 8020742 |
 
 Closed for ldec (run 08 unless stated): the specification (doc/), the reference model and vectors, the RTL at full
