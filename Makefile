@@ -106,9 +106,10 @@ $(NARROW)/3_3_place_gp.odb: $(LDEC)/3_3_place_gp.odb
 %/5_3_fillcell.odb: %/5_1_grt.odb
 	$(ORFS) LEVEL=$(call level,$*) do-5_2_route do-5_3_fillcell
 
-# Timing ECO on the routed database: setup at SS, then hold at FF, each in a
-# session of its own with extracted parasitics, by threshold-voltage swaps
-# that move no cell and change no wire (flow/eco.tcl).
+# Timing ECO on the routed database: setup at SS, clock-pin slew at TT (57 ps,
+# 5% inside the limit), then hold at FF, each in a session of its own with
+# extracted parasitics, by threshold-voltage swaps that move no cell and
+# change no wire (flow/eco.tcl).
 ECO          = ECO_ARGS="-in $(2) -out $(3) -corner $(4) -margin $(5)" LEVEL_SDC=$(CURDIR)/constraints/func.sdc \
                DONT_USE_CELLS='$(DONT_USE)' openroad -no_splash -no_init -exit -threads $(NUM_CORES) flow/eco.tcl \
                > $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_$(4).log 2>&1 \
@@ -132,7 +133,9 @@ ECO_RESIZE   = ECO_ARGS="-in $(2) -spef $(basename $(2)).spef -plan $(basename $
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_slow.log | grep -v '^eco swap'
 	$(call ECO_RESIZE,$(call level,$*),$*/5_4_eco_slow.odb,$*/5_4_eco_resize.odb)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_resize.log
-	$(call ECO,$(call level,$*),$*/5_4_eco_resize.odb,$*/5_4_eco_fast.odb,fast,5)
+	$(call ECO,$(call level,$*),$*/5_4_eco_resize.odb,$*/5_4_eco_typical.odb,typical,57)
+	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_typical.log | grep -v '^eco swap'
+	$(call ECO,$(call level,$*),$*/5_4_eco_typical.odb,$*/5_4_eco_fast.odb,fast,5)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_fast.log | grep -v '^eco swap'
 	cp $*/5_4_eco_fast.odb $@
 	$(ORFS) LEVEL=$(call level,$*) do-5_route.sdc

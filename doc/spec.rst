@@ -151,16 +151,18 @@ behind the 221 clock gates that the RTL instantiates. The twelve SRAM clock
 pins are taken off the net before the tree is built and are driven afterwards
 from a buffer beside the nearest leaf buffer, because the tree builder would
 otherwise give them a tree of their own clocked well ahead of the registers.
-After the tree, each clock gate whose port registers arrive more than 15 ps
-ahead of the mean gets a BUFx2 ahead of it. Then each leaf net whose slew
-estimate passes 40 ps at SS, or whose driver and sinks span more than 45 um
-(half perimeter), drives two BUFx12 instead, one beside each half of its sinks,
-and the halves are judged again, for up to four rounds. Global route keeps
-clock nets that drive registers on the signal layers, so a leaf is routed on
-M2 and M3 with detours that the estimate does not see: on run 07's final
-database a leaf's extracted slew at TT was up to 2.4 times its estimate at
-SS, and the two bars are the smallest that take in every leaf over 60 ps
-there and all but one over 50 ps (55.8 ps). Clock gates, clock buffers and
+After the tree, each leaf net whose slew estimate passes 36 ps at SS, or
+whose driver and sinks span more than 40 um (half perimeter), drives two
+BUFx12 instead, one beside each half of its sinks, and the halves are judged
+again, for up to four rounds. Then each clock gate whose port registers
+arrive more than 15 ps ahead of the mean gets a BUFx2 ahead of it, so the
+port registers are balanced on the finished tree. Global route keeps clock
+nets that drive registers on the signal layers, so a leaf is routed on M2 and
+M3 with detours that the estimate does not see. On run 07's final database a
+leaf's extracted slew at TT was up to 2.4 times its estimate at SS, and every
+leaf over 60 ps there had an estimate over 40 ps or a span over 45 um. Run 08
+split by those bars and still left 7 pins up to 64.4 ps, 7% over the limit,
+so both bars stand 10% lower. Clock gates, clock buffers and
 scan flops are placed with padding (one free site on each side of a clock
 gate or BUFx12, one on the right of a scan flop), because the detailed
 router's pin-access violations fell on them 11.2, 2.2 and 1.7 times as often

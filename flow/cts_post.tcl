@@ -110,6 +110,124 @@ source $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Long leaf nets
+# ----------------------------------------------------------------------------
+
+# Leaves of gated branches whose registers are spread wide (context map rows,
+# table write pairs) reached 90 ps of clock slew at TT after the tree and over
+# 110 ps once routed. Such a leaf drives two buffers instead, each beside its
+# half of the sinks, split along the longer side of their bounding box, and
+# the halves are judged again.
+#
+# Run 07 split the leaves whose estimate passed 55 ps at SS, and 19 clock pins
+# on four leaves still passed 60 ps at TT once routed. On its final database,
+# the extracted slew at TT of a leaf was up to 2.4 times the estimate at SS
+# that decided the split (126.7 ps against 52.7 on the split leaf whose far
+# sink stood 44 um west of its buffer; its 88.8 um span was routed with
+# 141 um of wire, 85 of it on M5 and M6), so the estimate alone cannot hold
+# the limit. Over its 1,876 register leaves, every leaf over 60 ps and all but
+# one over 50 ps (55.8 ps) had an estimate over 40 ps at SS or a span (half
+# perimeter of driver and sinks) over 45 um; 227 leaves meet either. Those
+# two bars decide the split now.
+#
+# With those bars, run 08 still left 7 clock pins over 60 ps at TT once
+# routed, the worst at 64.4 ps, 7% over. Both bars stand 10% lower now,
+# 36 ps and 40 um.
+#
+# Run 08 split the leaves after the port registers had been balanced, so the
+# split buffers of the table-write pairs landed on port registers' branches
+# and moved them again (hold -2.1 ps at FF on such a pair in sign-off). The
+# leaves are split first now, and the port registers are balanced on the
+# finished tree.
+proc leaf_span {pins} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+proc centroid {pins} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+}
+
+set leaf_slew_bar 36.0
+set leaf_span_bar 40.0
+set leaf_buffer [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]
+set split 0
+for {set round 0} {$round < 4} {incr round} {
+    sta::worst_slack_cmd max
+    set leaf_nets {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set net [get_full_name [get_nets -of_objects $pin]]
+        set slew [get_property $pin slew_max]
+        if {![dict exists $leaf_nets $net] || $slew > [dict get $leaf_nets $net]} {
+            dict set leaf_nets $net $slew
+        }
+    }
+    set wide 0
+    dict for {net slew} $leaf_nets {
+        set all_pins [get_pins -of_objects [get_nets $net]]
+        if {$slew <= $leaf_slew_bar && [leaf_span $all_pins] <= $leaf_span_bar} {
+            continue
+        }
+        set sinks {}
+        foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+            lappend sinks [list $pin $x $y]
+        }
+        if {[llength $sinks] < 2} {
+            continue
+        }
+        incr wide
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                         ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+        set sorted [lsort -integer -index $index $sinks]
+        set half [expr {[llength $sorted] / 2}]
+        foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+            set pins [lmap sink $group {lindex $sink 0}]
+            insert_buffer -buffer_cell $leaf_buffer -net $net -load_pins $pins -location [centroid $pins] \
+                -buffer_name leaf_split_buffer_$split -net_name leaf_split_$split
+            incr split
+        }
+    }
+    puts [format "cts_post: round %d, %d leaves over %.0f ps at SS or %.0f um span split" \
+              $round $wide $leaf_slew_bar $leaf_span_bar]
+    if {!$wide} {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "cts_post: $split leaf split buffers"
+foreach inst [$block getInsts] {
+    if {[string match leaf_split_buffer_* [$inst getName]]} {
+        [[$inst findITerm Y] getNet] setSigType CLOCK
+    }
+}
+detailed_placement
+global_connect
+
+# The split buffers have moved the mean, so the port budgets count again.
+source $::env(LEVEL_SDC)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Port registers to the mean arrival
 # ----------------------------------------------------------------------------
 
@@ -235,111 +353,6 @@ foreach inst [$block getInsts] {
         set net [[$inst findITerm Y] getNet]
         $net setSigType CLOCK
         [[$inst findITerm A] getNet] setSigType CLOCK
-    }
-}
-detailed_placement
-global_connect
-
-# ----------------------------------------------------------------------------
-# Long leaf nets
-# ----------------------------------------------------------------------------
-
-# Leaves of gated branches whose registers are spread wide (context map rows,
-# table write pairs) reached 90 ps of clock slew at TT after the tree and over
-# 110 ps once routed. Such a leaf drives two buffers instead, each beside its
-# half of the sinks, split along the longer side of their bounding box, and
-# the halves are judged again.
-#
-# Run 07 split the leaves whose estimate passed 55 ps at SS, and 19 clock pins
-# on four leaves still passed 60 ps at TT once routed. On its final database,
-# the extracted slew at TT of a leaf was up to 2.4 times the estimate at SS
-# that decided the split (126.7 ps against 52.7 on the split leaf whose far
-# sink stood 44 um west of its buffer; its 88.8 um span was routed with
-# 141 um of wire, 85 of it on M5 and M6), so the estimate alone cannot hold
-# the limit. Over its 1,876 register leaves, every leaf over 60 ps and all but
-# one over 50 ps (55.8 ps) had an estimate over 40 ps at SS or a span (half
-# perimeter of driver and sinks) over 45 um; 227 leaves meet either. Those
-# two bars decide the split now.
-proc leaf_span {pins} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set xs {}
-    set ys {}
-    foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-}
-
-proc centroid {pins} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $pins]
-    return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
-}
-
-set leaf_slew_bar 40.0
-set leaf_span_bar 45.0
-estimate_parasitics -placement
-set leaf_buffer [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]
-set split 0
-for {set round 0} {$round < 4} {incr round} {
-    sta::worst_slack_cmd max
-    set leaf_nets {}
-    foreach pin [all_registers -clock clk -clock_pins] {
-        set net [get_full_name [get_nets -of_objects $pin]]
-        set slew [get_property $pin slew_max]
-        if {![dict exists $leaf_nets $net] || $slew > [dict get $leaf_nets $net]} {
-            dict set leaf_nets $net $slew
-        }
-    }
-    set wide 0
-    dict for {net slew} $leaf_nets {
-        set all_pins [get_pins -of_objects [get_nets $net]]
-        if {$slew <= $leaf_slew_bar && [leaf_span $all_pins] <= $leaf_span_bar} {
-            continue
-        }
-        set sinks {}
-        foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
-            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-            lappend sinks [list $pin $x $y]
-        }
-        if {[llength $sinks] < 2} {
-            continue
-        }
-        incr wide
-        set xs [lmap sink $sinks {lindex $sink 1}]
-        set ys [lmap sink $sinks {lindex $sink 2}]
-        set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                         ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-        set sorted [lsort -integer -index $index $sinks]
-        set half [expr {[llength $sorted] / 2}]
-        foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-            set pins [lmap sink $group {lindex $sink 0}]
-            insert_buffer -buffer_cell $leaf_buffer -net $net -load_pins $pins -location [centroid $pins] \
-                -buffer_name leaf_split_buffer_$split -net_name leaf_split_$split
-            incr split
-        }
-    }
-    puts [format "cts_post: round %d, %d leaves over %.0f ps at SS or %.0f um span split" \
-              $round $wide $leaf_slew_bar $leaf_span_bar]
-    if {!$wide} {
-        break
-    }
-    estimate_parasitics -placement
-}
-puts "cts_post: $split leaf split buffers"
-foreach inst [$block getInsts] {
-    if {[string match leaf_split_buffer_* [$inst getName]]} {
-        [[$inst findITerm Y] getNet] setSigType CLOCK
     }
 }
 detailed_placement

@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # openroad takes no script arguments, so they come in the environment:
-#   ECO_ARGS="-in 5_3_fillcell.odb -out 5_4_eco.odb -corner slow|fast -margin PS"
+#   ECO_ARGS="-in 5_3_fillcell.odb -out 5_4_eco.odb -corner slow|typical|fast -margin PS"
 # It writes 5_4_eco.swaps and 5_4_eco.spef; flow/eco_apply.py writes 5_4_eco.odb.
 #
 # The routed wires are extracted with the platform's rules and timed with the
@@ -13,6 +13,8 @@
 # slow: setup misses are repaired by threshold-voltage swaps alone. A swap
 #       keeps the cell's footprint and pins, so no cell moves and no wire
 #       changes; only the GDS is written again.
+# typical: the driver of each clock pin whose slew passes the margin (in ps,
+#       inside the 60 ps limit at TT) is swapped to a faster threshold voltage.
 # fast: hold misses are repaired the same way, towards slower cells.
 # A miss that swaps cannot mend stays for sign-off to report.
 
@@ -29,7 +31,7 @@ set corner [dict get $options -corner]
 set margin [dict get $options -margin]
 read_db [dict get $options -in]
 
-set library_corner [dict get {slow SS fast FF} $corner]
+set library_corner [dict get {slow SS typical TT fast FF} $corner]
 set libraries [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_${library_corner}_nldm_2*.lib*]
 set libraries [lsearch -all -inline -regexp -not $libraries {SRAM|_250407}]
 if {[llength $libraries] != 15} {
@@ -201,6 +203,59 @@ if {$corner eq "slow"} {
     puts $text
     report_state "after"
     report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+} elseif {$corner eq "typical"} {
+    # Leaves of gated branches routed with detours on M2 and M3 left 7 clock
+    # pins up to 64.4 ps at TT in run 08. An SLVT BUFx12 gives about 9% less
+    # output transition than the LVT one at those loads, on the same wires.
+    proc clock_pins_over {margin} {
+        set over {}
+        foreach pin [all_registers -clock_pins] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $margin} {
+                dict set over [get_full_name $pin] $slew
+            }
+        }
+        return $over
+    }
+
+    proc report_clock_slew {label margin} {
+        set over [clock_pins_over $margin]
+        set worst 0.0
+        dict for {name slew} $over {
+            set worst [expr {max($worst, $slew)}]
+        }
+        puts [format "eco typical %s: %d clock pins over %.1f ps, worst %.1f ps" \
+                  $label [dict size $over] $margin $worst]
+        return $over
+    }
+
+    set over [report_clock_slew "before" $margin]
+    set faster [dict create R L L SL]
+    set swapped 0
+    dict for {name slew} $over {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
+        if {$driver eq ""} {
+            puts "eco clock slew: $name has no driving pin; left"
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[dict exists $::initial_master [get_full_name $cell]]} {
+            continue
+        }
+        if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]
+            && [get_lib_cells -quiet */${stem}[dict get $faster $vt]] ne ""} {
+            remember $cell
+            replace_cell $cell ${stem}[dict get $faster $vt]
+            puts "eco swap: [get_full_name $cell] $master -> ${stem}[dict get $faster $vt] (clock slew at $name, [format %.1f $slew] ps)"
+            incr swapped
+        } else {
+            puts "eco clock slew: $name driven by $master cannot be swapped; left"
+        }
+    }
+    puts "eco typical: $swapped clock drivers swapped"
+    report_clock_slew "after" $margin
+    report_state "after"
 } else {
     # Hold misses are mended by swapping cells on the short path to a slower
     # threshold voltage (SLVT or LVT to RVT), on cells whose setup slack at
