@@ -29,7 +29,7 @@ LDEC        := $(call RESULTS,ldec)
 NARROW      := $(call RESULTS,ldec_narrow)
 
 RTL_FILES    = $(shell jq -r '.files[]' design.json)
-STAGE_HOOKS := flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/grt_pre.tcl flow/eco.tcl flow/eco_resize.tcl
+STAGE_HOOKS := flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/grt_pre.tcl flow/eco.tcl flow/eco_resize.tcl
 HOOKS       := $(filter-out $(STAGE_HOOKS),$(wildcard flow/*.tcl)) $(wildcard flow/pins/*.txt) flow/config.mk \
                constraints/func.sdc
 CHECK        = openroad -no_splash -no_init -exit -threads 1 scripts/check_floorplan.tcl
@@ -96,7 +96,7 @@ level = $(notdir $(patsubst %/base,%,$(1)))
 # The chain order that the placement of ldec writes is replayed here.
 $(NARROW)/3_3_place_gp.odb: $(LDEC)/3_3_place_gp.odb
 
-%/4_cts.odb: %/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
+%/4_cts.odb: %/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl
 	$(ORFS) LEVEL=$(call level,$*) do-cts
 
 # Global route is judged before detailed routing starts.

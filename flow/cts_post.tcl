@@ -358,6 +358,11 @@ foreach inst [$block getInsts] {
 detailed_placement
 global_connect
 
+# ldec_narrow's macro field
+if {$::env(DESIGN_NICKNAME) eq "ldec_narrow"} {
+    source [file join [file dirname [info script]] clock_balance.tcl]
+}
+
 # The port budgets count from the mean that the buffers have moved.
 source $::env(LEVEL_SDC)
 estimate_parasitics -placement
