@@ -168,6 +168,17 @@ gate or BUFx12, one on the right of a scan flop), because the detailed
 router's pin-access violations fell on them 11.2, 2.2 and 1.7 times as often
 as their share of the cells (run 06).
 
+In ldec_narrow the macro field holds few registers over 290 um, and the tree
+reaches its leaves and SRAM clock buffers through hops of 100 to 170 um that
+the M5 wire model of the tree builder underrates. After the port registers
+are balanced, each buffer in the field that drives registers or a macro is
+therefore moved by half the difference between the worst setup slack of
+what it launches and of what it captures, judged with the platform's clock
+wire resistance: earlier through a chain of BUFx12 every 30 um from an
+earlier clock net, later through delay buffers beside it, in two rounds
+(flow/clock_balance.tcl). A branch is left alone while the difference is
+under 80 ps. ldec, whose field has a wider strip, is built without it.
+
 The targets of the tree are listed below, at SS unless stated.
 
 =============================== ================ ============================================

@@ -88,6 +88,21 @@ def wire_points(net):
     return points
 
 
+def via_bottom_box(block, via_name, layer_name):
+    """The box of a via on layer_name, relative to its centre, or None."""
+    tech = block.getDataBase().getTech()
+    via = tech.findVia(via_name)
+    if via is None:
+        via = block.findVia(via_name)
+    if via is None:
+        return None
+    for box in via.getBoxes():
+        layer = box.getTechLayer()
+        if layer is not None and layer.getName() == layer_name:
+            return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    return None
+
+
 def check(block, inst, old_master, new_master, name, old_name, new_name):
     """Reasons why new_master cannot replace inst with its wires kept, the
     filler cells under the new outline, and that outline."""
@@ -107,6 +122,20 @@ def check(block, inst, old_master, new_master, name, old_name, new_name):
         for layer, x, y in wire_points(net):
             if layer == "M1" and inside(old_pins[pin], x, y) and not inside(new_pins.get(pin, []), x, y):
                 reasons.append(f"pin {pin}: the wire of {net.getName()} at {x} {y} leaves the new pin")
+            # A V1 at the end of a pin bar must not hang past it (run 09: the
+            # BUFx8's Y bar began 4 nm inside the via's M1 enclosure, an M1
+            # width error at sign-off).
+            if layer.startswith("V:") and inside(old_pins[pin], x, y):
+                enclosure = via_bottom_box(block, layer[2:], "M1")
+                if enclosure is None:
+                    continue
+                x1, y1, x2, y2 = x + enclosure[0], y + enclosure[1], x + enclosure[2], y + enclosure[3]
+                bars = [r for r in new_pins.get(pin, []) if r.xMin() <= x <= r.xMax() and r.yMin() <= y <= r.yMax()]
+                along = [r for r in bars
+                         if (r.xMax() - r.xMin() >= r.yMax() - r.yMin() and r.xMin() <= x1 and x2 <= r.xMax())
+                         or (r.xMax() - r.xMin() < r.yMax() - r.yMin() and r.yMin() <= y1 and y2 <= r.yMax())]
+                if not along:
+                    reasons.append(f"pin {pin}: the via of {net.getName()} at {x} {y} hangs past the new pin's end")
 
     # The new outline, from the origin and orientation.
     box = inst.getBBox()

@@ -118,8 +118,14 @@ dict for {name limit} [slew_violators] {
     # little; those under 95% follow, lowest slew first, for when no size of
     # the first tier fits among its neighbours (run 08: BUFx12 was the only
     # size under 90% for place12177, and its outline covered a NOR3x1).
+    #
+    # Sizes under the limit itself come last. On the old wires the estimate
+    # equals the extracted slew of the final database (run 09: 293.6 ps for
+    # a BUFx8 both ways), and in run 09 every size from BUFx6f up put its Y
+    # bar's end under the router's V1.
     set first {}
     set second {}
+    set third {}
     foreach bigger [lrange $ladder [expr {$start + 1}] end] {
         replace_cell $cell ${bigger}_ASAP7_75t_$vt
         set slew [worst_load_slew $net]
@@ -127,14 +133,17 @@ dict for {name limit} [slew_violators] {
             lappend first ${bigger}_ASAP7_75t_$vt
         } elseif {$slew < 0.95 * $limit} {
             lappend second [list ${bigger}_ASAP7_75t_$vt $slew]
+        } elseif {$slew < $limit} {
+            lappend third [list ${bigger}_ASAP7_75t_$vt $slew]
         }
         puts [format "eco resize: %s as %s: %.1f ps at %s on the old wires" \
                   [get_full_name $cell] ${bigger}_ASAP7_75t_$vt $slew $name]
     }
     replace_cell $cell $master
-    set picked [concat $first [lmap entry [lsort -real -index 1 $second] {lindex $entry 0}]]
+    set picked [concat $first [lmap entry [lsort -real -index 1 $second] {lindex $entry 0}] \
+                    [lmap entry [lsort -real -index 1 $third] {lindex $entry 0}]]
     if {![llength $picked]} {
-        puts "eco resize: $name: no $kind of $vt meets 95% of the limit; left"
+        puts "eco resize: $name: no $kind of $vt meets the limit; left"
         continue
     }
     dict set chosen [get_full_name $cell] [list $master $picked]
