@@ -32,6 +32,8 @@ run  level          commit       stage reached         WNS      TNS       hold  
 07c  ldec           d81cfcb      GDS, ECO, sign-off    +2.4     0         +7.3    0        0      12,365   07_eco_and_narrow.rst
 08a  ldec           8020742      GDS, ECO, sign-off    +10.6    0         -2.1    0        0      12,520   08_leaf_split_and_narrow_field.rst
 08b  ldec_narrow    (see record) global route          -147.5   -2,534    \-      0        \-     \-       08_leaf_split_and_narrow_field.rst
+09a  ldec           9056ac6      GDS, ECO, sign-off    +11.7    0         +5.6    0        0      12,583    09_tree_order_and_narrow_clock.rst
+09b  ldec_narrow    ceb3b04      global route          +19.7    \-        -16.9   0        \-     \-       09_tree_order_and_narrow_clock.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -54,3 +56,8 @@ Run 07a used commit 3927366's flow/macros.tcl without its partial blockages
 Run 08a's timing is sign-off's own (SIGNOFF FAIL: slack and electrical failed, clocks and rtl open), on extracted
 parasitics, from `make signoff` of the flow of commit 8020742. Run 08b used that flow with flow/macros.tcl as committed
 after it (partial blockages over all six channels and the whole strip).
+
+Run 09a's timing is sign-off's own, on extracted parasitics, from `make signoff-ldec SIGNOFF_ARGS=--record` on the
+database that the flow of commit 325d6d0 routed and the ECO stages of commit 9056ac6 finished. Run 09b's figures
+are the flow's own at the end of global route's repair (setup with its 20 ps margin met on all but one endpoint,
+hold short of its 15 ps margin by the figure given).

@@ -8,59 +8,61 @@ outline that gives up a strip along the north edge.
 
 ![ldec after routing](runs/ldec_routed.png)
 
-*ldec routed (run 08, flow of commit 8020742): macros in blue, scan flops in orange, other cells in green, pins in red.
+*ldec routed (run 09, flow of commit 9056ac6): macros in blue, scan flops in orange, other cells in green, pins in red.
 The six facing macro pairs stand flush with the south edge at the east end.*
 
 ## Status
 
-The design is **not signed off**. The latest whole sign-off, `make signoff SIGNOFF_ARGS=--record` of run 08 (flow of
-commit 8020742, RTL freeze 55dd8b4, new clock tree and routing), ended **SIGNOFF FAIL**, 24 checks passed: slack
-(hold -2.1 ps at FF on one table-write endpoint), electrical (one slew miss, 371.8 ps at SS against 320, place12176/A),
-clocks open (7 of 19,601 clock pins over 60 ps at TT, worst 64.4 ps; run 07 had 20, worst 126.7) and the rtl check, a
-tool item. Every open item stands in signoff/pending with its figure. runs/signoff.csv was renewed from run 08.
-Run 07 (flow d81cfcb on run 06's routing) had ended SIGNOFF OPEN with only clocks and rtl open; the committed flow now
-builds run 08's design. The project's own checks in `make signoff` passed in run 08. ldec_narrow reached global
-route with no overflow for the first time (run 08), with setup -147.5 ps there; it is not routed, so its sign-off,
-views, final pin comparison and release 1.0 are not made. After run 08, flow/eco_resize.tcl plans sizes under 95%
-of the slew limit as well (on run 08's slow database it made a BUFx8 for the slew miss); that has not been through
-sign-off.
+**ldec is not signed off, and every check of the sign-off command but one passes.** Run 09's whole sign-off,
+`make signoff-ldec SIGNOFF_ARGS=--record` (signoff 1.6d), ended **SIGNOFF OPEN**: 27 checks passed (setup, hold,
+electrical, clocks, routing, drc, lvs, IR drop, power, gate-level simulation, mutants and the rest), and only the rtl
+check is open, a tool item (below and in signoff/pending) for which the project's own register-by-register miter
+stands in and passed. The project's own checks in that run passed as well. SIGNOFF PASS is not reached, so ldec is
+not signed off. ldec_narrow reached global route in run 09 with setup met (+19.7 ps at the flow's 20 ps margin) and
+hold 16.9 ps short of it; it is not routed, so its sign-off, its views, the final pin comparison and release 1.0 are
+not made.
 
 **RTL freeze: commit 55dd8b4.** An RTL change after it names its reason (a report, a review finding or a failing
 test) in its commit. One failing test now gives such a reason: the input ready rule (below).
 
+The figures below are from run 09 of ldec: the database built by the flow of commit 325d6d0 through detailed routing
+and by commit 9056ac6 from the ECO stages on, signed off by `make signoff-ldec SIGNOFF_ARGS=--record` (runs/signoff.csv).
+
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | +10.6 ps (func), sign-off's timing on extracted parasitics; macro paths are estimates (typical-only SRAM view, 10% derate) | 08 | 8020742 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | **open**: -2.1 ps at FF on 1 of 39,535 endpoints, extracted | 08 | 8020742 |
-| port registers' clock arrival | within 53 ps of the mean | passed in sign-off; 37.7 ps at SS (clock_report.tcl) | 08 | 8020742 |
-| clock-pin slew at TT | at most 60 ps | **open**: 7 of 19,601 pins over, worst 64.4 ps (leaf wire of gated branches) | 08 | 8020742 |
-| clock insertion at SS | mean at most 520 ps (specification) | 510.5 ps, spread 250.1 ps, extracted | 08 | 8020742 |
-| slew at SS | at most 320 ps | **open**: place12176/A 371.8 ps (run 07's ECO had mended it; in run 08 the planned BUFx12 did not fit) | 08 | 8020742 |
-| throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 08 | 8020742 |
-| cells | about 50,000 (estimate) | 56,573 synthesized (INPUT_DEPTH 2, the smallest depth) | 04 | 55dd8b4 |
-| starting utilization | 50% (ldec), 55% (ldec_narrow) | 50.0% at the floorplan; placement density target 0.40 | 06 | 6c99271 |
-| signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 935.6 mm, routing, drc and lvs passed | 08 | 8020742 |
-| static IR drop | at most 3% per rail | passed (ir check) | 08 | 8020742 |
-| power at TT | estimate | 91.6 mW (SRAM power from Liberty: an estimate) | 08 | 8020742 |
+| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | +11.7 ps (func), sign-off's timing on extracted parasitics; macro paths are estimates (typical-only SRAM view, 10% derate) | 09 | 9056ac6 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +5.6 ps (FF, u_context_map.g_row[72].trees[89] to trees[84]; +14.8 ps at SS), extracted | 09 | 9056ac6 |
+| port registers' clock arrival | within 53 ps of the mean | passed in sign-off; 39.7 ps at SS, 28.3 at TT, 28.0 at FF | 09 | 9056ac6 |
+| clock-pin slew at TT | at most 60 ps | passed in sign-off; worst 48.3 ps (u_context_map.g_row[65].trees[27]) | 09 | 9056ac6 |
+| clock insertion at SS | mean at most 520 ps (specification) | 507.9 ps, spread 257.8 ps (scripts/clock_report.tcl), extracted | 09 | 9056ac6 |
+| slew at SS | at most 320 ps | passed in sign-off; worst place12176/A 318.0 ps, after the ECO's resize to BUFx5 | 09 | 9056ac6 |
+| throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 09 | 9056ac6 |
+| cells | about 50,000 (estimate) | 56,573 synthesized (INPUT_DEPTH 2, the smallest depth); 70,220 in the final layout with taps, fill not counted | 09 | 9056ac6 |
+| starting utilization | 50% (ldec), 55% (ldec_narrow) | 50.0% at the floorplan; placement density target 0.40 | 09 | 9056ac6 |
+| signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 939.1 mm, routing, drc and lvs passed | 09 | 9056ac6 |
+| static IR drop | at most 3% per rail | passed; 2.67% on VDD, 2.63% on VSS | 09 | 9056ac6 |
+| power at TT | estimate | 91.6 mW (SRAM power from Liberty: an estimate) | 09 | 9056ac6 |
 | coverage | 90% of lines and branches | 99.57% and 99.66% | 06 | 6c99271 |
-| mutants | 26 of 30, 14 of 20 in control | passed (one survivor, 5, as before) | 08 | 8020742 |
-| netlist against the RTL | own miter (stands in for the rtl check) | all 80,967 points equal, synthesized and final netlists; a planted fault refused | 08 | 8020742 |
+| mutants | 26 of 30, 14 of 20 in control | passed (one survivor, 5, an entry bit that is stored and never decoded) | 09 | 9056ac6 |
+| netlist against the RTL | own miter (stands in for the rtl check) | all 80,967 points equal, synthesized and final netlists; a planted fault refused | 09 | 9056ac6 |
 
-Closed for ldec (run 08 unless stated): the specification (doc/), the reference model and vectors, the RTL at full
+Closed for ldec (run 09 unless stated): the specification (doc/), the reference model and vectors, the RTL at full
 size, the testbench, coverage and mutants, gate-level simulation of both netlists, the four-state reset check,
 constraints for both modes with the proven write-data hold exception, scan stitching and the scan shift of every chain
-on the final netlist, routing with no violation, setup at every corner, IR drop, drc and lvs on the final layout, the
-RTL miter, the hand-off views of ldec and the pin-list comparison at placement.
+on the final netlist, the clock tree (insertion, port skew and clock-pin slew), routing with no violation, setup and
+hold at every corner, slew and capacitance, IR drop, drc and lvs on the final layout, the RTL miter, the hand-off
+views of ldec and the pin-list comparison at placement.
 
-Open for ldec: hold, -2.1 ps at FF on one table-write endpoint (split clock buffers landed on port-register branches
-after they were balanced); one slew miss at SS, 371.8 ps at place12176/A (the planned resize did not fit; the ECO now
-also tries smaller sizes, not yet through sign-off); clock-pin slew at TT, 7 pins over 60 ps, worst 64.4 ps; the rtl
-check, a tool item (it pairs registers by names that its reading of the RTL and synthesis give differently;
-scripts/check_rtl_miter.sh, `make rtl-miter`, stands in). Open for ldec_narrow: global route has no overflow (run
-08) but setup is -147.5 ps there; it is not routed, so its sign-off, views and final pin comparison are not made.
-Release 1.0 is not made. A known miss of the testbench stays in: with one of two entries taken, the frozen RTL holds
-fe_word_ready and fe_desc_ready low for a cycle while the slot has room (scripts/check_ready_rule.sh, which CI requires
-to fail until the RTL changes). Every open item stands in signoff/pending with its figure.
+Open for ldec: the rtl check, a tool item (it pairs registers by names that its reading of the RTL and synthesis give
+differently; run 09 printed 2,332 of 19,380 registers and 112 of 1,668 macro inputs; scripts/check_rtl_miter.sh,
+`make rtl-miter`, stands in). Detailed routing's first pass (28,242 violations) stays far from the closure plan's
+5,000, although routing ended clean in 1 h 44 min. Open for ldec_narrow: its detailed routing, ECO, sign-off, views
+and final pin comparison; at global route (run 09) setup meets the flow's margin, hold is -16.9 ps on a scan input,
+and a separate timing run at SS finds -60.4 ps on the enables of one slot's packer clock gates that the flow's repair
+does not report. Release 1.0 is not made. A known miss of the testbench stays in: with one of two entries taken, the
+frozen RTL holds fe_word_ready and fe_desc_ready low for a cycle while the slot has room
+(scripts/check_ready_rule.sh, which CI requires to fail until the RTL changes). Every open item of ldec stands in
+signoff/pending with its figure.
 
 ## Tools
 
