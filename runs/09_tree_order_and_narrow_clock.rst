@@ -147,8 +147,12 @@ u_context_map.read2_group[37][4] SI with 103 buffers; most of global route's
 SS alone, with global route's parasitics and the platform's clock wire
 resistance, found 26 endpoints below zero, the worst -60.4 ps from
 u_turn.c3_go to the enables of g_stream[0]'s packer clock gates (x = 164 to
-174 um, next to the register), which the flow's repair does not report; the
-cause is not yet found. ldec_narrow was not routed in this run: its
+174 um, next to the register), which the flow's repair does not report. On
+that path c3_go is clocked 144 ps after the gate (647.2 against 503.9 ps in
+the cycle), the 896 ps of data pass a BUFx2 (place15590) driving 33.7 fF at
+224 ps of slew and a NOR2x1 of 206.7 ps, and the gate's enable setup is
+70.1 ps at 97.8 ps of input slew. Why the flow's repair, which loads both
+corners, reports none of it is not yet found. ldec_narrow was not routed in this run: its
 detailed routing would not have ended, with its sign-off, within the
 session, and the machine's memory does not hold it beside ldec's sign-off.
 
