@@ -111,7 +111,7 @@ that follow from this are listed below.
 ============ ============== ============== ==================================
 revision     VDD points     VSS points     IR drop
 ============ ============== ============== ==================================
-ldec         34 (2 rows)    32 (2 rows)    2.52% (17.6 mV) in run 04
+ldec         34 (2 rows)    32 (2 rows)    2.67% VDD, 2.63% VSS in run 09
 ldec_narrow  34 (2 rows)    16 (1 row)     not run yet
 ============ ============== ============== ==================================
 
@@ -223,21 +223,21 @@ this has not been checked on a written model.
 Checks of each view
 -------------------
 
-The table below gives what each view has been checked against. A view of
-the current sources has not been written for either revision yet, because
-neither has been routed from them. Run 04 wrote ldec's views from commit
-55dd8b4, and its sign-off run covered the files named below.
+The table below gives what each view has been checked against. Run 09 wrote
+ldec's views (``make views`` inside ``make signoff-ldec``, commit 9056ac6),
+and its sign-off run covered the files named below. ldec_narrow's views are
+not written, because it has not been routed.
 
 ================= ================================= ===================== ======================
 view              checked against                   ldec                  ldec_narrow
 ================= ================================= ===================== ======================
-GDS               sign-off DRC and LVS              run 04, passed        not run
+GDS               sign-off DRC and LVS              run 09, passed        not run
 LEF abstract      nothing yet                       not checked           not checked
 Liberty SS and FF nothing yet                       not checked           not checked
-netlist           sign-off gatesim and equivalence  run 04, passed        not run
+netlist           sign-off gatesim and equivalence  run 09, passed        not run
 SPEF              nothing yet (sign-off extracts    not checked           not checked
                   its own parasitics)
-SDC               sign-off sdc, constrained and     run 04, passed        not run
+SDC               sign-off sdc, constrained and     run 09, passed        not run
                   exceptions
 pin list          compare_pins.py against ldec      floorplan, passed     floorplan, passed
 ================= ================================= ===================== ======================
