@@ -60,4 +60,4 @@ after it (partial blockages over all six channels and the whole strip).
 Run 09a's timing is sign-off's own, on extracted parasitics, from `make signoff-ldec SIGNOFF_ARGS=--record` on the
 database that the flow of commit 325d6d0 routed and the ECO stages of commit 9056ac6 finished. Run 09b's figures
 are the flow's own at the end of global route's repair (setup with its 20 ps margin met on all but one endpoint,
-hold short of its 15 ps margin by the figure given).
+hold as given, against its 15 ps margin).

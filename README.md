@@ -19,7 +19,7 @@ electrical, clocks, routing, drc, lvs, IR drop, power, gate-level simulation, mu
 check is open, a tool item (below and in signoff/pending) for which the project's own register-by-register miter
 stands in and passed. The project's own checks in that run passed as well. SIGNOFF PASS is not reached, so ldec is
 not signed off. ldec_narrow reached global route in run 09 with setup met (+19.7 ps at the flow's 20 ps margin) and
-hold 16.9 ps short of it; it is not routed, so its sign-off, its views, the final pin comparison and release 1.0 are
+hold at -16.9 ps on a scan input; it is not routed, so its sign-off, its views, the final pin comparison and release 1.0 are
 not made.
 
 **RTL freeze: commit 55dd8b4.** An RTL change after it names its reason (a report, a review finding or a failing
