@@ -86,6 +86,21 @@ proc remember {cell} {
     }
 }
 
+# Endpoints whose worst path has less slack than the margin, from the
+# timer's own path search, so that clock-gating checks at the ICG enables
+# and the macros' input pins count as well as register data pins and
+# outputs. all_registers -data_pins leaves out the clock gates: ldec_narrow's
+# global route (run 09) left -60.4 ps at SS on g_stream[0].u_packer.g_lane[14]
+# .u_gate.gate/ENA, which the ECO never saw.
+proc ends_under {side margin} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay $side -slack_max $margin \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+        lappend ends [get_property $path endpoint]
+    }
+    return $ends
+}
+
 report_state "before"
 
 if {$corner eq "slow"} {
@@ -95,14 +110,8 @@ if {$corner eq "slow"} {
     # database (signal 11 in GRouteDbCbk::instItermsDirty), so the paths are
     # walked as for hold below.
     set swapped 0
-    for {set round 0} {$round < 5 && [slack_ps max] < $margin} {incr round} {
-        set ends {}
-        foreach pin [concat [all_registers -data_pins] [all_outputs]] {
-            set slack [get_property $pin slack_max]
-            if {$slack ne "" && $slack < $margin} {
-                lappend ends $pin
-            }
-        }
+    for {set round 0} {$round < 12 && [slack_ps max] < $margin} {incr round} {
+        set ends [ends_under max $margin]
         puts "eco slow round $round: [llength $ends] endpoints under the margin"
         set chosen {}
         foreach pin $ends {
@@ -262,13 +271,7 @@ if {$corner eq "slow"} {
     # this corner exceeds 700 ps, so that the slow corner keeps its setup.
     set swapped 0
     for {set round 0} {$round < 5 && [slack_ps min] < $margin} {incr round} {
-        set ends {}
-        foreach pin [concat [all_registers -data_pins] [all_outputs]] {
-            set slack [get_property $pin slack_min]
-            if {$slack ne "" && $slack < $margin} {
-                lappend ends $pin
-            }
-        }
+        set ends [ends_under min $margin]
         puts "eco fast round $round: [llength $ends] endpoints under the margin"
         if {![llength $ends]} {
             break
