@@ -536,7 +536,10 @@ if {[llength $plain]} {
 }
 
 # Chains exist once any SI is driven. Each must then run from scan_in[c] to
-# scan_out[c], and all 16 together must hold every scan flop.
+# scan_out[c], and all 16 together must hold every scan flop. Between two
+# flops of a chain the trace passes up to 32 buffers: ldec_narrow's hold
+# repair (run 10) put more than 8 between some, and the 8 allowed before cut
+# nine chains short although every SI was connected.
 proc next_in_chain {net depth} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} {
@@ -586,14 +589,14 @@ if {$stitched == 0} {
     for {set chain 0} {$chain < 16} {incr chain} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set length 0
-        while {[set flop [next_in_chain $net 8]] ne ""} {
+        while {[set flop [next_in_chain $net 32]] ne ""} {
             incr length
             set net [[$flop findITerm QN] getNet]
             if {$length > [llength $scan_flops]} {
                 break
             }
         }
-        if {![port_through_buffers $net "scan_out\[$chain\]" 8]} {
+        if {![port_through_buffers $net "scan_out\[$chain\]" 32]} {
             fail scan "chain $chain ends after $length flops without reaching scan_out\[$chain\]"
         }
         incr chained $length
