@@ -305,7 +305,8 @@ signoff-ldec: $(LDEC)/6_final.gds
 	exit $$status
 
 # ldec_narrow: its sign-off run, its views, its floorplan check against ldec,
-# and the comparison of the two final pin lists.
+# the comparison of the two final pin lists, and the RTL miter on its final
+# netlist.
 signoff-narrow: $(NARROW)/6_final.gds $(LDEC)/6_final.gds
 	mkdir -p $(CHECKS); status=0; \
 	signoff run signoff/ldec_narrow.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ldec_narrow_full \
@@ -313,6 +314,9 @@ signoff-narrow: $(NARROW)/6_final.gds $(LDEC)/6_final.gds
 	$(MAKE) --no-print-directory narrow-views > $(CHECKS)/views_narrow.log 2>&1 || { status=1; echo "narrow views FAIL"; }; \
 	$(MAKE) --no-print-directory check-floorplan-narrow CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory compare-pins PIN_STAGE=6_final || status=1; \
+	bash scripts/check_rtl_miter.sh $(NARROW)/6_final.v $(CHECKS)/rtl_miter_narrow_final \
+	    > $(CHECKS)/rtl_miter_narrow.log 2>&1 || { status=1; echo "rtl miter (ldec_narrow) FAIL"; }; \
+	grep -E '^RTL MITER' $(CHECKS)/rtl_miter_narrow.log; \
 	tail -40 $(CHECKS)/signoff_narrow.log; \
 	echo "make signoff-narrow: status $$status"; \
 	exit $$status

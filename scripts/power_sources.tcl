@@ -55,15 +55,21 @@ foreach name {VDD VSS} {
 # Bumps and feed points
 # ----------------------------------------------------------------------------
 
+# A row counts while its pads overlap the die, so that a pad whose centre
+# lies past the north edge still feeds the straps under its southern part
+# (ldec_narrow's VSS row at y = 100 um, whose pads cover the top 6.8 um of the
+# 98.82 um die). Each strap under a pad is fed at the pad's centre, or at
+# the strap's end nearest to it where the strap ends under the pad.
 set points {VDD {} VSS {}}
 set row 0
-for {set y $row_pitch} {$y < $die_height} {set y [expr {$y + $row_pitch}]} {
+for {set y $row_pitch} {$y - $pad_width / 2 < $die_height} {set y [expr {$y + $row_pitch}]} {
     set name [expr {$row % 2 ? "VSS" : "VDD"}]
     for {set x [expr {$bump_pitch / 2}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
         foreach strap [dict get $straps $name] {
             lassign $strap center bottom top
-            if {abs($center - $x) <= $pad_width / 2 && $bottom <= $y && $y <= $top} {
-                dict lappend points $name [format {["M9", %.3f, %.3f]} $center $y]
+            set feed [expr {max($bottom, min($y, $top))}]
+            if {abs($center - $x) <= $pad_width / 2 && abs($feed - $y) <= $pad_width / 2} {
+                dict lappend points $name [format {["M9", %.3f, %.3f]} $center $feed]
             }
         }
     }
@@ -79,9 +85,11 @@ set file [open $path]
 set text [read $file]
 close $file
 
-set begin "# Feed points, written by scripts/power_sources.tcl\n"
+# The points run from the first sources line of the [power] block to the
+# end marker; the block's other keys stay as they are.
+set begin "sources.VDD = \["
 set end   "# End of feed points\n"
-set block_text "$begin\[power\]\n"
+set block_text ""
 foreach name {VDD VSS} {
     if {![llength [dict get $points $name]]} {
         error "no bump of $name lands on an M9 strap"

@@ -207,5 +207,21 @@ sources.VSS = [
     ["M9", 479.360, 50.000],
     ["M9", 468.560, 50.000],
     ["M9", 522.560, 50.000],
+    ["M9", 25.760, 96.669],
+    ["M9", 79.760, 96.669],
+    ["M9", 68.960, 96.669],
+    ["M9", 122.960, 96.669],
+    ["M9", 176.960, 96.669],
+    ["M9", 230.960, 96.669],
+    ["M9", 220.160, 96.669],
+    ["M9", 274.160, 96.669],
+    ["M9", 328.160, 96.669],
+    ["M9", 317.360, 96.669],
+    ["M9", 382.160, 96.669],
+    ["M9", 371.360, 96.669],
+    ["M9", 425.360, 96.669],
+    ["M9", 479.360, 96.669],
+    ["M9", 468.560, 96.669],
+    ["M9", 522.560, 96.669],
 ]
 # End of feed points
