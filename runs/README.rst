@@ -34,6 +34,8 @@ run  level          commit       stage reached         WNS      TNS       hold  
 08b  ldec_narrow    (see record) global route          -147.5   -2,534    \-      0        \-     \-       08_leaf_split_and_narrow_field.rst
 09a  ldec           9056ac6      GDS, ECO, sign-off    +11.7    0         +5.6    0        0      12,583    09_tree_order_and_narrow_clock.rst
 09b  ldec_narrow    ceb3b04      global route          +19.7    \-        -16.9   0        \-     \-       09_tree_order_and_narrow_clock.rst
+10a  ldec           5bfc7c9      ECO stages again      +11.7    0         +5.6    0        0      12,583   10_narrow_route_and_signoff.rst
+10b  ldec_narrow    5bfc7c9      GDS, ECO, sign-off    +10.1    0         -6.3    0        0      13,048   10_narrow_route_and_signoff.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -61,3 +63,12 @@ Run 09a's timing is sign-off's own, on extracted parasitics, from `make signoff-
 database that the flow of commit 325d6d0 routed and the ECO stages of commit 9056ac6 finished. Run 09b's figures
 are the flow's own at the end of global route's repair (setup with its 20 ps margin met on all but one endpoint,
 hold as given, against its 15 ps margin).
+
+Run 09b's setup figure is repair_timing's closing line; the flow's own report at the end of global route gave
+-60.42 ps at SS (TNS -407.01 ps) on clock-gate enables, which that line leaves out (run 10's record).
+
+Run 10a ran ldec's ECO stages again with flow/eco.tcl of commit 5bfc7c9. The final database is bit-identical to run
+09a's, so its figures are run 09a's sign-off. Run 10b routed ldec_narrow's global-route database of run 09b in
+detail and finished it with the ECO stages of commit 5bfc7c9; its timing and area are sign-off's own, from
+`make signoff-narrow SIGNOFF_ARGS=--record` (SIGNOFF FAIL: ir, slack, clocks and electrical failed, rtl open), and its
+DRC column counts the router's last pass.
