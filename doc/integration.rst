@@ -85,12 +85,12 @@ make compare-pins writes the pin list of each revision from its database
 and compares them with scripts/compare_pins.py. It fails if a south, west or
 east pin changes layer or coordinates, if a north pin changes layer or x, if
 the north order differs, if a pin is added or lost, or if any pin sits on
-the east edge. It was run on the floorplan databases (PIN_STAGE=2_floorplan),
-with ldec's from the current flow and ldec_narrow's from commit 7e17c0d,
-whose pin lists and outlines are the current ones. Every check passed for
-all 669 pins, the two supply pins included. It has not been run on the final
-databases yet, because neither revision has been routed from the current
-sources. make compare-pins-fault shows that a list with one south pin
+the east edge. It was run on the final databases of both revisions inside
+make signoff-narrow (run 10: ldec's database of run 09, ldec_narrow's of
+run 10). Every check passed for all 669 pins, the two supply pins included:
+the same 669 pins, 138 south and 131 west pins with the same layer and
+coordinates, 398 north pins with the same layer, x and order, 99 supply
+shapes with the same layer and x, and no pin on the east edge. make compare-pins-fault shows that a list with one south pin
 moved by one M5 track (48 nm) and two north pins exchanged is refused.
 
 Power
@@ -105,18 +105,26 @@ The chip's bumps feed the M9 straps. Sign-off assumes one bump every 50 um
 on each rail, at x = 25 + 50k um from the die origin, with the rails in
 alternate rows 25 um apart (VDD at y = 25 and 75 um, VSS at y = 50 and
 100 um). The chip must place the block so that its bumps land there, or the
-IR drop must be analysed again with the actual feed points. The feed points
-that follow from this are listed below.
+IR drop must be analysed again with the actual feed points. A row counts
+while its 16 um pads overlap the die, and each M9 strap under a pad is fed
+at the pad's centre or at the strap's end nearest to it
+(scripts/power_sources.tcl). The feed points that follow from this are
+listed below.
 
 ============ ============== ============== ==================================
 revision     VDD points     VSS points     IR drop
 ============ ============== ============== ==================================
 ldec         34 (2 rows)    32 (2 rows)    2.67% VDD, 2.63% VSS in run 09
-ldec_narrow  34 (2 rows)    16 (1 row)     not run yet
+ldec_narrow  34 (2 rows)    32 (2 rows)    2.58% VDD; VSS 4.50% with the
+                                           first row only (run 10), 3.009%
+                                           with both (run 10, ``--only ir``)
 ============ ============== ============== ==================================
 
-The VSS row at y = 100 um falls outside the 98.82 um die of ldec_narrow, so
-its VSS mesh is fed from one bump row. The IR drop limit of 3% per rail is
+The centres of the VSS pads at y = 100 um lie 1.18 um past the north edge
+of ldec_narrow's 98.82 um die, and the pads cover its top 6.8 um, so that
+row feeds the VSS straps at their north ends (y = 96.669 um). ldec_narrow's
+VSS drop misses the 3% limit by 0.009 points, at the delay buffers of its
+field clock branches (x = 262 um), which the next layout is to spread. The IR drop limit of 3% per rail is
 the block's own share, from the bumps to the cells, and the chip budgets the
 drop above the bumps. Each SRAM is taken at 3 mW.
 
@@ -225,19 +233,21 @@ Checks of each view
 
 The table below gives what each view has been checked against. Run 09 wrote
 ldec's views (``make views`` inside ``make signoff-ldec``, commit 9056ac6),
-and its sign-off run covered the files named below. ldec_narrow's views are
-not written, because it has not been routed.
+and its sign-off run covered the files named below. Run 10 wrote
+ldec_narrow's views (``make narrow-views`` inside ``make signoff-narrow``)
+from a database that fails sign-off (hold, slew, clock slew, port skew and
+IR drop; README), so they serve integration trials, not a release.
 
 ================= ================================= ===================== ======================
 view              checked against                   ldec                  ldec_narrow
 ================= ================================= ===================== ======================
-GDS               sign-off DRC and LVS              run 09, passed        not run
+GDS               sign-off DRC and LVS              run 09, passed        run 10, passed
 LEF abstract      nothing yet                       not checked           not checked
 Liberty SS and FF nothing yet                       not checked           not checked
-netlist           sign-off gatesim and equivalence  run 09, passed        not run
+netlist           sign-off gatesim and equivalence  run 09, passed        run 10, passed
 SPEF              nothing yet (sign-off extracts    not checked           not checked
                   its own parasitics)
-SDC               sign-off sdc, constrained and     run 09, passed        not run
+SDC               sign-off sdc, constrained and     run 09, passed        run 10, passed
                   exceptions
-pin list          compare_pins.py against ldec      floorplan, passed     floorplan, passed
+pin list          compare_pins.py against ldec      final, passed         final, passed
 ================= ================================= ===================== ======================

@@ -21,8 +21,8 @@ run  level          commit       stage reached         WNS      TNS       hold  
 03a  ldec           0160f2d      clock tree            +1.3     \-        +10.0   \-       \-     \-       03_clock_tree_and_route.rst
 03b  ldec           0160f2d      global route          +0.34    0         +10.0   0        \-     12,238   03_clock_tree_and_route.rst
 03c  ldec           0160f2d      detailed route, pass  \-       \-        \-      \-       30,083 12,238   03_clock_tree_and_route.rst
-04   ldec           55dd8b4      GDS, whole sign-off   -44.6    \-       -2.0    0        0      12,012   04_first_full_pass.rst
-05a  ldec           55dd8b4      clock tree            +20.0    \-       +15.0   \-       \-     11,916   05_closure_pass.rst
+04   ldec           55dd8b4      GDS, whole sign-off   -44.6    \-        -2.0    0        0      12,012   04_first_full_pass.rst
+05a  ldec           55dd8b4      clock tree            +20.0    \-        +15.0   \-       \-     11,916   05_closure_pass.rst
 05b  ldec           55dd8b4      global route          +20.3    0         +15.0   0        \-     12,423   05_closure_pass.rst
 06a  ldec           7770ee9      global route          +19.3    0         +14.3   0        \-     \-       06_routing_pass.rst
 06b  ldec           6c99271      GDS, ECO, sign-off    +2.4     0         +7.3    0        0      \-       06_routing_pass.rst
@@ -32,7 +32,7 @@ run  level          commit       stage reached         WNS      TNS       hold  
 07c  ldec           d81cfcb      GDS, ECO, sign-off    +2.4     0         +7.3    0        0      12,365   07_eco_and_narrow.rst
 08a  ldec           8020742      GDS, ECO, sign-off    +10.6    0         -2.1    0        0      12,520   08_leaf_split_and_narrow_field.rst
 08b  ldec_narrow    (see record) global route          -147.5   -2,534    \-      0        \-     \-       08_leaf_split_and_narrow_field.rst
-09a  ldec           9056ac6      GDS, ECO, sign-off    +11.7    0         +5.6    0        0      12,583    09_tree_order_and_narrow_clock.rst
+09a  ldec           9056ac6      GDS, ECO, sign-off    +11.7    0         +5.6    0        0      12,583   09_tree_order_and_narrow_clock.rst
 09b  ldec_narrow    ceb3b04      global route          +19.7    \-        -16.9   0        \-     \-       09_tree_order_and_narrow_clock.rst
 10a  ldec           5bfc7c9      ECO stages again      +11.7    0         +5.6    0        0      12,583   10_narrow_route_and_signoff.rst
 10b  ldec_narrow    5bfc7c9      GDS, ECO, sign-off    +10.1    0         -6.3    0        0      13,048   10_narrow_route_and_signoff.rst

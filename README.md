@@ -11,22 +11,35 @@ outline that gives up a strip along the north edge.
 *ldec routed (run 09, flow of commit 9056ac6): macros in blue, scan flops in orange, other cells in green, pins in red.
 The six facing macro pairs stand flush with the south edge at the east end.*
 
+![ldec_narrow after routing](runs/ldec_narrow_routed.png)
+
+*ldec_narrow routed (run 10), in the same colours: 98.82 um high against ldec's 108.27 um.*
+
 ## Status
 
-**ldec is not signed off, and every check of the sign-off command but one passes.** Run 09's whole sign-off,
-`make signoff-ldec SIGNOFF_ARGS=--record` (signoff 1.6d), ended **SIGNOFF OPEN**: 27 checks passed (setup, hold,
-electrical, clocks, routing, drc, lvs, IR drop, power, gate-level simulation, mutants and the rest), and only the rtl
-check is open, a tool item (below and in signoff/pending) for which the project's own register-by-register miter
-stands in and passed. The project's own checks in that run passed as well. SIGNOFF PASS is not reached, so ldec is
-not signed off. ldec_narrow reached global route in run 09 with setup met (+19.7 ps at the flow's 20 ps margin) and
-hold at -16.9 ps on a scan input; it is not routed, so its sign-off, its views, the final pin comparison and release 1.0 are
-not made.
+**Neither revision is signed off.**
+
+**ldec: SIGNOFF OPEN.** Run 09's whole sign-off, `make signoff-ldec SIGNOFF_ARGS=--record` (signoff 1.6d), passed 27
+checks (setup, hold, electrical, clocks, routing, drc, lvs, IR drop, power, gate-level simulation, mutants and the
+rest); only the rtl check is open, a tool item (below and in signoff/pending) for which the project's own
+register-by-register miter stands in and passed. The project's own checks in that run passed as well. Run 10 ran
+ldec's ECO stages again with the flow of commit 5bfc7c9 and got a bit-identical final database, so run 09's figures
+stand for the current flow; the rtl check, run again alone, printed the same figures.
+
+**ldec_narrow: SIGNOFF FAIL.** Run 10 routed it with no violation and signed it off (`make signoff-narrow
+SIGNOFF_ARGS=--record`): setup met and 24 checks passed, with hold, slew, clock slew, port-register skew and IR drop
+failed and rtl open (table below, causes in runs/10_narrow_route_and_signoff.rst). Its views are written, and the
+comparison of the two final pin lists passed.
+
+Release 1.0 is not made: ldec_narrow fails sign-off, and no `make signoff` of both revisions from a clean checkout
+has run.
 
 **RTL freeze: commit 55dd8b4.** An RTL change after it names its reason (a report, a review finding or a failing
 test) in its commit. One failing test now gives such a reason: the input ready rule (below).
 
 The figures below are from run 09 of ldec: the database built by the flow of commit 325d6d0 through detailed routing
 and by commit 9056ac6 from the ECO stages on, signed off by `make signoff-ldec SIGNOFF_ARGS=--record` (runs/signoff.csv).
+Run 10 rebuilt its ECO stages with the flow of commit 5bfc7c9 and got the same database.
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
@@ -51,18 +64,42 @@ size, the testbench, coverage and mutants, gate-level simulation of both netlist
 constraints for both modes with the proven write-data hold exception, scan stitching and the scan shift of every chain
 on the final netlist, the clock tree (insertion, port skew and clock-pin slew), routing with no violation, setup and
 hold at every corner, slew and capacitance, IR drop, drc and lvs on the final layout, the RTL miter, the hand-off
-views of ldec and the pin-list comparison at placement.
+views of ldec, and the pin-list comparison on both revisions' final databases (run 10).
 
 Open for ldec: the rtl check, a tool item (it pairs registers by names that its reading of the RTL and synthesis give
-differently; run 09 printed 2,332 of 19,380 registers and 112 of 1,668 macro inputs; scripts/check_rtl_miter.sh,
+differently; runs 09 and 10 printed 2,332 of 19,380 registers and 112 of 1,668 macro inputs; scripts/check_rtl_miter.sh,
 `make rtl-miter`, stands in). Detailed routing's first pass (28,242 violations) stays far from the closure plan's
-5,000, although routing ended clean in 1 h 44 min. Open for ldec_narrow: its detailed routing, ECO, sign-off, views
-and final pin comparison; at global route (run 09) setup meets the flow's margin, hold is -16.9 ps on a scan input,
-and a separate timing run at SS finds -60.4 ps on the enables of one slot's packer clock gates that the flow's repair
-does not report. Release 1.0 is not made. A known miss of the testbench stays in: with one of two entries taken, the
-frozen RTL holds fe_word_ready and fe_desc_ready low for a cycle while the slot has room
-(scripts/check_ready_rule.sh, which CI requires to fail until the RTL changes). Every open item of ldec stands in
-signoff/pending with its figure.
+5,000, although routing ended clean in 1 h 44 min. The BUFx5 that the ECO put on place12176's net leaves 2 ps of
+slew margin.
+
+ldec_narrow, run 10 (global route of run 09 with the flow of commit ceb3b04, detailed route, ECO stages of commit
+5bfc7c9, `make signoff-narrow SIGNOFF_ARGS=--record`):
+
+| target | requirement | measured | status |
+|---|---|---|---|
+| setup at SS | slack at least 0 | +10.1 ps, u_turn.c3_go to a packer clock-gate enable (macro paths are estimates) | passed |
+| hold at FF | slack at least 0 | -6.3 ps on 7 scan SI endpoints of u_context_map's read groups (-22.5 ps in all) | failed |
+| slew at SS | at most 320 ps | 28 pins over, worst 486.3 ps (table-write bit into trees[65] of 16 context-map rows) | failed |
+| clock-pin slew at TT | at most 60 ps | 137.9 ps on one 133 um table-write leaf, 4 pins over | failed |
+| port registers' clock arrival | within 53 ps of the mean | 87.1 ps at SS, 60.3 at TT, 47.1 at FF | failed |
+| static IR drop | at most 3% per rail | VDD 2.58%; VSS 4.50% in the sign-off run, 3.009% with the north VSS bump row counted (commit 736f986, `--only ir`) | failed |
+| routing, drc, lvs | clean | router 0 violations (first pass 39,461; 2 h 20 min); routing, drc and lvs passed | passed |
+| same netlist as ldec | frozen logic and pin order | frozen passed; own miter on the final netlist: 80,967 points equal | passed |
+| pin lists | ldec's pins, north moved down | compare_pins.py on the final databases passed for all 669 pins | passed |
+| die area goal | at most 53,060 um2 | 53,053 um2 | passed |
+| power at TT | estimate | 95.3 mW (SRAM power from Liberty: an estimate) | \- |
+| rtl check | pass | open, the same tool item as ldec's (signoff/pending) | open |
+
+Causes named by run 10 and not yet answered by a new layout: global route ended with the same slew misses that
+sign-off found (its repair_design left them), one table-write leaf gathered sinks 133 um apart, the port registers
+are balanced before the narrowed field's branches are moved, the delay buffers of flow/clock_balance.tcl stand
+together where VDD and VSS drop most, and hold repair stalls on scan SI endpoints. Trying them needs a new tree, global
+and detailed route (about 4 hours).
+
+A known miss of the testbench stays in: with one of two entries taken, the frozen RTL holds fe_word_ready and
+fe_desc_ready low for a cycle while the slot has room (scripts/check_ready_rule.sh, which CI requires to fail until
+the RTL changes). Every open item of ldec stands in signoff/pending with its figure; ldec_narrow's failed items are
+not listed there, since they are failures to fix and not items that three attempts have missed.
 
 ## Tools
 
@@ -93,7 +130,7 @@ design, and the input ready rule (scripts/check_ready_rule.sh), which must still
 | `make scan-shift`, `make scan-shift-fault` | scan shift simulation of every chain, and the same with a cut chain |
 | `make signoff` | `make signoff-ldec`, then `make signoff-narrow`; each runs whatever the other gave, and the target fails if either failed |
 | `make signoff-ldec` | ldec from a clean checkout to GDS, then `signoff run`, the RTL miter, the views and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
-| `make signoff-narrow` | ldec_narrow to GDS, then `signoff run signoff/ldec_narrow.toml`, its views, its floorplan check against ldec and the comparison of the two final pin lists |
+| `make signoff-narrow` | ldec_narrow to GDS, then `signoff run signoff/ldec_narrow.toml`, its views, its floorplan check against ldec, the comparison of the two final pin lists and the RTL miter on its final netlist |
 | `python3 model/gen_vectors.py` | regenerates tests/cases/ |
 
 ## Layout of the repository
