@@ -143,10 +143,15 @@ Causes found, and what is left
   gated clock is 133 um long with 112 um on M2 and M3 for six pins, against
   18 to 40 um for its sibling leaves: one leaf gathered sinks far apart. The
   leaf split of cts_post.tcl did not split it.
-- **Port skew at SS.** The port registers' arrivals spread by 87 ps from their
-  mean. flow/cts_post.tcl balances the port registers before
-  flow/clock_balance.tcl (ldec_narrow only) moves the field branches, so the
-  balance is undone afterwards; the order is the likely cause, not yet tried.
+- **Port skew at SS.** The worst port register,
+  g_stream[0].u_word_buffer.g_entry[0].data[4], is clocked 87 ps after the
+  mean of all registers (721.8 against 634.7 ps; ldec's mean in run 09 was
+  507.9 ps), and 1,351 of the 2,086 port registers stand over the 53.3 ps
+  bar. flow/cts_post.tcl balances the port registers before
+  flow/clock_balance.tcl (ldec_narrow only) moves the field branches, which
+  moves the mean after the balance; and the balance can only delay a branch
+  that is early, not advance one that is late. Both are candidates; neither
+  was tried.
 - **Hold at FF.** Seven scan SI endpoints, all in u_context_map's read
   groups. Global route's hold repair stalled on such endpoints in run 09, and
   the fast ECO finds no swappable cell on their paths.
