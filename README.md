@@ -24,7 +24,9 @@ checks (setup, hold, electrical, clocks, routing, drc, lvs, IR drop, power, gate
 rest); only the rtl check is open, a tool item (below and in signoff/pending) for which the project's own
 register-by-register miter stands in and passed. The project's own checks in that run passed as well. Run 10 ran
 ldec's ECO stages again with the flow of commit 5bfc7c9 and got a bit-identical final database, so run 09's figures
-stand for the current flow; the rtl check, run again alone, printed the same figures.
+stand for the current ECO stages. The stages before them were built by the flow of commit 325d6d0 and not rebuilt
+since; the flow's changes after it (flow/clock_balance.tcl and its call in flow/cts_post.tcl) act on ldec_narrow
+only, but no rebuild has shown that. The rtl check, run again alone, printed the same figures.
 
 **ldec_narrow: SIGNOFF FAIL.** Run 10 routed it with no violation and signed it off (`make signoff-narrow
 SIGNOFF_ARGS=--record`): setup met and 24 checks passed, with hold, slew, clock slew, port-register skew and IR drop
