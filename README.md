@@ -77,20 +77,20 @@ slew margin.
 ldec_narrow, run 10 (global route of run 09 with the flow of commit ceb3b04, detailed route, ECO stages of commit
 5bfc7c9, `make signoff-narrow SIGNOFF_ARGS=--record`):
 
-| target | requirement | measured | status |
-|---|---|---|---|
-| setup at SS | slack at least 0 | +10.1 ps, u_turn.c3_go to a packer clock-gate enable (macro paths are estimates) | passed |
-| hold at FF | slack at least 0 | -6.3 ps on 7 scan SI endpoints of u_context_map's read groups (-22.5 ps in all) | failed |
-| slew at SS | at most 320 ps | 28 pins over, worst 486.3 ps (table-write bit into trees[65] of 16 context-map rows) | failed |
-| clock-pin slew at TT | at most 60 ps | 137.9 ps on one 133 um table-write leaf, 4 pins over | failed |
-| port registers' clock arrival | within 53 ps of the mean | 87.1 ps at SS, 60.3 at TT, 47.1 at FF | failed |
-| static IR drop | at most 3% per rail | VDD 2.58%; VSS 4.50% in the sign-off run, 3.009% with the north VSS bump row counted (commit 736f986, `--only ir`) | failed |
-| routing, drc, lvs | clean | router 0 violations (first pass 39,461; 2 h 20 min); routing, drc and lvs passed | passed |
-| same netlist as ldec | frozen logic and pin order | frozen passed; own miter on the final netlist: 80,967 points equal | passed |
-| pin lists | ldec's pins, north moved down | compare_pins.py on the final databases passed for all 669 pins | passed |
-| die area goal | at most 53,060 um2 | 53,053 um2 | passed |
-| power at TT | estimate | 95.3 mW (SRAM power from Liberty: an estimate) | \- |
-| rtl check | pass | open, the same tool item as ldec's (signoff/pending) | open |
+| target | requirement | measured | status | run | commit |
+|---|---|---|---|---|---|
+| setup at SS | slack at least 0 | +10.1 ps, u_turn.c3_go to a packer clock-gate enable (macro paths are estimates) | passed | 10 | 5bfc7c9 |
+| hold at FF | slack at least 0 | -6.3 ps on 7 scan SI endpoints of u_context_map's read groups (-22.5 ps in all) | failed | 10 | 5bfc7c9 |
+| slew at SS | at most 320 ps | 28 pins over, worst 486.3 ps (table-write bit into trees[65] of 16 context-map rows) | failed | 10 | 5bfc7c9 |
+| clock-pin slew at TT | at most 60 ps | 137.9 ps on one 133 um table-write leaf, 4 pins over | failed | 10 | 5bfc7c9 |
+| port registers' clock arrival | within 53 ps of the mean | 87.1 ps at SS, 60.3 at TT, 47.1 at FF | failed | 10 | 5bfc7c9 |
+| static IR drop | at most 3% per rail | VDD 2.58%; VSS 4.50% in the sign-off run, 3.009% with the north VSS bump row counted (commit 736f986, `--only ir`) | failed | 10 | 736f986 |
+| routing, drc, lvs | clean | router 0 violations (first pass 39,461; 2 h 20 min); routing, drc and lvs passed | passed | 10 | 5bfc7c9 |
+| same netlist as ldec | frozen logic and pin order | frozen passed; own miter on the final netlist: 80,967 points equal | passed | 10 | 5bfc7c9 |
+| pin lists | ldec's pins, north moved down | compare_pins.py on the final databases passed for all 669 pins | passed | 10 | 5bfc7c9 |
+| die area goal | at most 53,060 um2 | 53,053 um2 | passed | 10 | 5bfc7c9 |
+| power at TT | estimate | 95.3 mW (SRAM power from Liberty: an estimate) | \- | 10 | 5bfc7c9 |
+| rtl check | pass | open, the same tool item as ldec's (signoff/pending) | open | 10 | 5bfc7c9 |
 
 Causes named by run 10 and not yet answered by a new layout: global route ended with the same slew misses that
 sign-off found (its repair_design left them), one table-write leaf gathered sinks 133 um apart, the port registers
