@@ -29,7 +29,8 @@ LDEC        := $(call RESULTS,ldec)
 NARROW      := $(call RESULTS,ldec_narrow)
 
 RTL_FILES    = $(shell jq -r '.files[]' design.json)
-STAGE_HOOKS := flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/grt_pre.tcl flow/eco.tcl flow/eco_resize.tcl
+STAGE_HOOKS := flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/grt_pre.tcl flow/grt_post.tcl \
+               flow/eco.tcl flow/eco_resize.tcl
 HOOKS       := $(filter-out $(STAGE_HOOKS),$(wildcard flow/*.tcl)) $(wildcard flow/pins/*.txt) flow/config.mk \
                constraints/func.sdc
 CHECK        = openroad -no_splash -no_init -exit -threads 1 scripts/check_floorplan.tcl
@@ -41,6 +42,28 @@ CHECK_STAGE ?= 3_3_place_gp
         narrow-views pins pins-ldec pins-narrow compare-pins compare-pins-fault
 
 all: place-repair
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the content of its scripts changes, not their dates:
+# each stamp holds the SHA-1 of its files and is rewritten only when that
+# changes, so a checkout or a touch that leaves the content alone rebuilds
+# nothing.
+STAMP        = $(BUILD)/flow/$(1).stamp
+define STAMP_RULE
+$(call STAMP,$(1)): $(2)
+	mkdir -p $$(@D)
+	sha1sum $$^ > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call STAMP_RULE,floorplan,$(HOOKS)))
+$(eval $(call STAMP_RULE,place,flow/scan_stitch.tcl))
+$(eval $(call STAMP_RULE,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl))
+$(eval $(call STAMP_RULE,grt,flow/grt_pre.tcl flow/grt_post.tcl))
+$(eval $(call STAMP_RULE,eco,flow/eco.tcl flow/eco_apply.py flow/eco_resize.tcl flow/eco_resize.py))
+$(eval $(call STAMP_RULE,gds,scripts/def_wire_ends.py))
 
 # ----------------------------------------------------------------------------
 # ldec
@@ -81,10 +104,10 @@ $(NARROW)/1_synth.odb: $(LDEC)/1_synth.odb
 
 level = $(notdir $(patsubst %/base,%,$(1)))
 
-%/2_floorplan.odb: %/1_synth.odb $(HOOKS)
+%/2_floorplan.odb: %/1_synth.odb $(call STAMP,floorplan)
 	$(ORFS) LEVEL=$(call level,$*) do-floorplan
 
-%/3_3_place_gp.odb: %/2_floorplan.odb flow/scan_stitch.tcl
+%/3_3_place_gp.odb: %/2_floorplan.odb $(call STAMP,place)
 	$(ORFS) LEVEL=$(call level,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 %/3_place.odb: %/3_3_place_gp.odb
@@ -96,12 +119,15 @@ level = $(notdir $(patsubst %/base,%,$(1)))
 # The chain order that the placement of ldec writes is replayed here.
 $(NARROW)/3_3_place_gp.odb: $(LDEC)/3_3_place_gp.odb
 
-%/4_cts.odb: %/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl
+%/4_cts.odb: %/3_place.odb $(call STAMP,cts)
 	$(ORFS) LEVEL=$(call level,$*) do-cts
 
-# Global route is judged before detailed routing starts.
-%/5_1_grt.odb: %/4_cts.odb flow/grt_pre.tcl
-	$(ORFS) LEVEL=$(call level,$*) do-5_1_grt
+# Global route is judged before detailed routing starts. ldec_narrow's step
+# ends in flow/grt_post.tcl (slew repair again, scan-in hold buffers), which
+# sources global_connect.tcl as ldec's does.
+$(NARROW)/5_1_grt.odb: GRT_POST = POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_post.tcl
+%/5_1_grt.odb: %/4_cts.odb $(call STAMP,grt)
+	$(ORFS) LEVEL=$(call level,$*) $(GRT_POST) do-5_1_grt
 
 %/5_3_fillcell.odb: %/5_1_grt.odb
 	$(ORFS) LEVEL=$(call level,$*) do-5_2_route do-5_3_fillcell
@@ -128,7 +154,7 @@ ECO_RESIZE   = ECO_ARGS="-in $(2) -spef $(basename $(2)).spef -plan $(basename $
                >> $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_resize.log 2>&1 \
                || { tail -20 $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_resize.log; exit 1; }
 
-%/5_route.odb: %/5_3_fillcell.odb flow/eco.tcl flow/eco_apply.py flow/eco_resize.tcl flow/eco_resize.py
+%/5_route.odb: %/5_3_fillcell.odb $(call STAMP,eco)
 	$(call ECO,$(call level,$*),$*/5_3_fillcell.odb,$*/5_4_eco_slow.odb,slow,10)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_slow.log | grep -v '^eco swap'
 	$(call ECO_RESIZE,$(call level,$*),$*/5_4_eco_slow.odb,$*/5_4_eco_resize.odb)
@@ -147,7 +173,7 @@ ECO_RESIZE   = ECO_ARGS="-in $(2) -spef $(basename $(2)).spef -plan $(basename $
 # last point's extension, which cuts a few nm off some router wire ends that
 # the database keeps; scripts/def_wire_ends.py drops those redundant points
 # from the DEF that the GDS is streamed from (the database is not changed).
-%/6_final.gds: %/6_final.odb scripts/def_wire_ends.py
+%/6_final.gds: %/6_final.odb $(call STAMP,gds)
 	python3 scripts/def_wire_ends.py $*/6_final.def $*/6_final.def.ends
 	mv $*/6_final.def.ends $*/6_final.def
 	$(ORFS) LEVEL=$(call level,$*) do-gds

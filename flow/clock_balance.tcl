@@ -88,6 +88,94 @@ set shift_bar          40.0
 set delay_per_buffer   40.0
 set buffer_master      [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set made 0
+set delay_spacing      [expr {round(4.0 * $dbu)}]
+set core_box           [$block getCoreArea]
+set core_west          [$core_box xMin]
+set core_east          [expr {[$core_box xMax] - round(10.0 * $dbu)}]
+
+# ----------------------------------------------------------------------------
+# Leaves across the field's west edge
+# ----------------------------------------------------------------------------
+
+# The tree builder put some leaf buffers of the table-write pairs inside the
+# field while all their registers stood west of its edge. In run 10 one such
+# leaf (clkbuf_4_0__f of the g_pair[1] gated clock, at x = 262 um, with its
+# four registers at x = 238 to 240 um and a dummy load beside the buffer)
+# was routed over 133 um, 112 um of it on M2 and M3 around the macros, and
+# its clock pins reached 138 ps of slew at TT against 60. Such a leaf buffer
+# of the tree builder, and the builder's dummy loads on its net, move to
+# their registers' centroid when that lies within 40 um.
+set field_west ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        set x [[$inst getBBox] xMin]
+        if {$field_west eq "" || $x < $field_west} {
+            set field_west $x
+        }
+    }
+}
+set moved_leaves 0
+foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || ![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set out_net [[$inst findITerm Y] getNet]
+    if {$out_net eq "NULL" || [$out_net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set registers {}
+    set loads {}
+    set leaf 1
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set sink [$iterm getInst]
+        set master [[$sink getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG)} $master]} {
+            lappend registers $sink
+        } elseif {[string match clkload* [$sink getName]]} {
+            lappend loads $sink
+        } else {
+            set leaf 0
+        }
+    }
+    if {!$leaf || ![llength $registers]} {
+        continue
+    }
+    set bx [lindex [$inst getLocation] 0]
+    set inside [expr {$bx >= $field_west}]
+    set across 1
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $registers {
+        lassign [$sink getLocation] x y
+        if {($x >= $field_west) == $inside} {
+            set across 0
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set cx [expr {round($sum_x / [llength $registers])}]
+    set cy [expr {round($sum_y / [llength $registers])}]
+    lassign [$inst getLocation] bx by
+    if {!$across || abs($cx - $bx) + abs($cy - $by) > 40 * $dbu} {
+        continue
+    }
+    foreach cell [concat [list $inst] $loads] {
+        $cell setLocation $cx $cy
+        $cell setPlacementStatus PLACED
+    }
+    puts [format "clock_balance: leaf %s moved from x = %.1f to its %d registers at (%.1f, %.1f) um" \
+              [$inst getName] [expr {$bx / double($dbu)}] [llength $registers] \
+              [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+    incr moved_leaves
+}
+puts "clock_balance: $moved_leaves leaves moved across the field's west edge"
+if {$moved_leaves} {
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # Two rounds, each on the timing that the last one left
 for {set round 0} {$round < 2} {incr round} {
@@ -234,7 +322,17 @@ for {set round 0} {$round < 2} {incr round} {
             $next setSigType CLOCK
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $next
-            $buffer setLocation [expr {round($tx + $fraction * ($bx - $tx))}] [expr {round($ty + $fraction * ($by - $ty))}]
+            set x [expr {round($tx + $fraction * ($bx - $tx))}]
+            set y [expr {round($ty + $fraction * ($by - $ty))}]
+            if {$tx == $bx && $ty == $by} {
+                # A delay chain beside its branch: in run 10 up to eight of
+                # them were legalised into one spot, where both rails dropped
+                # most (VSS 3.009% at clock_balance_buffer_207). They now
+                # stand along the row, alternately west and east, 4 um apart.
+                set x [expr {round($bx + (($hop % 2) ? -1 : 1) * (($hop + 1) / 2) * $delay_spacing)}]
+                set x [expr {max($core_west, min($core_east, $x))}]
+            }
+            $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             set net $next
             incr made

@@ -223,6 +223,16 @@ foreach inst [$block getInsts] {
 detailed_placement
 global_connect
 
+# ldec_narrow's macro field. Run 10 moved its branches after the port
+# registers had been balanced, which left those registers up to 67 ps after
+# the mean at SS on the built tree and 87 ps once routed: the field is now
+# balanced first, and the port registers on the finished tree.
+set advance_port_gates 0
+if {$::env(DESIGN_NICKNAME) eq "ldec_narrow"} {
+    source [file join [file dirname [info script]] clock_balance.tcl]
+    set advance_port_gates 1
+}
+
 # The split buffers have moved the mean, so the port budgets count again.
 source $::env(LEVEL_SDC)
 estimate_parasitics -placement
@@ -289,6 +299,82 @@ foreach port [get_ports {fe_*_ready fe_table_ready fe_end_valid fe_end_stream* f
     }
 }
 
+# ldec_narrow: a gate whose port registers all stand late is fed from an
+# earlier net of the ungated tree instead, one within 60 um whose arrival,
+# plus 0.3 ps/um of wire, comes nearest to centring the branch on the mean;
+# a tap takes at most two gates a round, since each adds load to it.
+# In run 10 the word-buffer gates stood 58 to 67 ps late on the built tree
+# and the descriptor-queue gates 45 to 65 ps late once routed; delay buffers
+# cannot help them. SRAM clock nets, the delay chains of clock_balance.tcl and
+# the nets of the port skew buffers are not used as taps.
+proc advance_late_gates {earliest latest mean} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set taps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![from_clk_by_buffers $net]} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set name [[$driver getInst] getName]
+        if {[regexp {^(sram_clock_buffer|clock_balance_buffer|port_skew_buffer)} $name]} {
+            continue
+        }
+        set arrival [late_arrival [sta_pin $driver]]
+        if {$arrival eq ""} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        lappend taps [list $net $arrival $x $y]
+    }
+    set advanced {}
+    set taken {}
+    dict for {gate early} $earliest {
+        set late [dict get $latest $gate]
+        if {$late <= 30.0 || $early <= -20.0} {
+            continue
+        }
+        set clock_pin [get_pins $gate/CLK]
+        set now  [late_arrival $clock_pin]
+        set want [expr {$now - ($late + $early) / 2.0}]
+        set gate_inst [sta::sta_to_db_inst [get_cells $gate]]
+        set current [[$gate_inst findITerm CLK] getNet]
+        lassign [$gate_inst getLocation] gx gy
+        set best ""
+        foreach tap $taps {
+            lassign $tap net arrival tx ty
+            if {$net eq $current || $arrival >= $now - 10.0 ||
+                ([dict exists $taken $net] && [dict get $taken $net] >= 2)} {
+                continue
+            }
+            set distance [expr {(abs($tx - $gx) + abs($ty - $gy)) / double($dbu)}]
+            if {$distance > 60.0} {
+                continue
+            }
+            set error [expr {abs($arrival + 0.3 * $distance - $want)}]
+            if {$best eq "" || $error + 0.2 * $distance < $best} {
+                set best [expr {$error + 0.2 * $distance}]
+                set chosen [list $net $arrival $distance]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "cts_post: %s %+.1f to %+.1f ps late, no earlier tap within 60 um" $gate $early $late]
+            continue
+        }
+        lassign $chosen net arrival distance
+        dict incr taken $net
+        [$gate_inst findITerm CLK] disconnect
+        [$gate_inst findITerm CLK] connect $net
+        puts [format "cts_post: %s %+.1f to %+.1f ps late, from %s (%.1f ps, %.0f um) for %.1f ps" \
+                  $gate $early $late [$net getName] $arrival $distance $want]
+        lappend advanced $gate
+    }
+    return $advanced
+}
+
 set delay_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
 set inserted 0
 for {set round 0} {$round < 6} {incr round} {
@@ -327,9 +413,18 @@ for {set round 0} {$round < 6} {incr round} {
         }
     }
 
-    set moved 0
+    set advanced {}
+    if {$advance_port_gates} {
+        set advanced [advance_late_gates $earliest $latest $mean]
+        if {[llength $advanced]} {
+            # The reconnections leave the estimate stale (EST-0104 in
+            # insert_buffer otherwise).
+            estimate_parasitics -placement
+        }
+    }
+    set moved [llength $advanced]
     dict for {gate offset} $earliest {
-        if {$offset >= -15.0 || [dict get $latest $gate] > 30.0} {
+        if {$offset >= -15.0 || [dict get $latest $gate] > 30.0 || $gate in $advanced} {
             continue
         }
         set clock_pin [get_pins $gate/CLK]
@@ -341,7 +436,7 @@ for {set round 0} {$round < 6} {incr round} {
         incr inserted
         incr moved
     }
-    puts [format "cts_post: round %d, mean %.1f ps, %d gates delayed" $round $mean $moved]
+    puts [format "cts_post: round %d, mean %.1f ps, %d gates delayed or advanced" $round $mean $moved]
     if {!$moved} {
         break
     }
@@ -357,11 +452,6 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 global_connect
-
-# ldec_narrow's macro field
-if {$::env(DESIGN_NICKNAME) eq "ldec_narrow"} {
-    source [file join [file dirname [info script]] clock_balance.tcl]
-}
 
 # The port budgets count from the mean that the buffers have moved.
 source $::env(LEVEL_SDC)

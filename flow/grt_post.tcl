@@ -1,0 +1,350 @@
+# ============================================================================
+# grt_post.tcl : ldec_narrow's global route ends without slew misses, and
+#                with the scan-in hold misses buffered
+# ============================================================================
+
+# Sourced by the global-route step in place of global_connect.tcl for
+# ldec_narrow only (Makefile, POST_GLOBAL_ROUTE_TCL). ldec's global route of
+# run 09 kept the plain hook, and keeps it until ldec is rebuilt.
+#
+# Run 10: the step's repair_design buffered 670 nets, and its final report
+# still listed 29 pins over the 320 ps slew limit (550.7 ps at
+# u_context_map.g_row[3].trees[65] D, the table-write bit into trees[65] of
+# 16 context-map rows), which sign-off found again once routed (486.3 ps)
+# and which no stronger driver could mend on the routed wires. Its
+# repair_timing then left hold at -16.9 ps (15 ps margin) on scan-in pins of
+# u_context_map's read groups (RSZ-0064), and sign-off failed hold at FF on
+# seven of them (-6.3 ps). Both are mended here, before detailed routing, and
+# what is left is printed for the global route to be judged on.
+#
+# ORFS sources this file inside a procedure.
+
+set ::grt_post_margin_slew [expr {$::env(SLEW_MARGIN)}]
+set ::grt_post_margin_hold [expr {$::env(HOLD_SLACK_MARGIN)}]
+
+proc grt_post_reroute {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+proc grt_post_state {label} {
+    puts [format "grt_post %s: %d slew, %d capacitance violations; setup WNS %+.1f ps; hold WNS %+.1f ps" $label \
+              [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+              [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+estimate_parasitics -global_routing
+grt_post_state "before"
+
+# ----------------------------------------------------------------------------
+# Port registers on the routed tree
+# ----------------------------------------------------------------------------
+
+# The tree step balances the port registers on placement estimates. In run
+# 10 they then stood up to 67 ps after the mean on the built tree and 87 ps
+# once routed (limit 53.3 ps at SS); in run 11 the tree step left them within
+# 40 ps but for two packer registers on an ungated leaf at +59.6 ps. Here the
+# branches are balanced again on the global routes' parasitics, towards
+# 25 ps of the mean at the slow corner: a branch (a clock gate, or the leaf
+# buffer of an ungated register) whose port registers all stand late is fed
+# from an earlier net of the ungated tree within 60 um, and one whose port
+# registers all stand early gets a BUFx2 ahead of it. Hold is repaired again
+# afterwards, since a branch that moves earlier launches earlier.
+proc gp_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {\S+ clk \^ \(clock} [$path tag]]} {
+            set arrival [expr {[$path arrival] * 1e12}]
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+proc gp_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc gp_from_clk {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "clk"}]
+        }
+        set driver [gp_driver $net]
+        if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# The branch of a register's clock pin: its clock gate's CLK pin, or for an
+# ungated register the A pin of its leaf buffer
+proc gp_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set leaf ""
+    for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+        set driver [gp_driver $net]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            return [$cell findITerm CLK]
+        }
+        if {![regexp {^BUF} $master]} {
+            break
+        }
+        if {$leaf eq ""} {
+            set leaf [$cell findITerm A]
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    if {$net ne "NULL" && [llength [$net getBTerms]] && $leaf ne ""} {
+        return $leaf
+    }
+    return ""
+}
+
+proc gp_sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc grt_post_port_balance {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set delay_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+
+    set port_registers {}
+    foreach port [get_ports {fe_* lit_ready}] {
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+                dict set port_registers [get_full_name $cell] 1
+            }
+        }
+    }
+    foreach port [get_ports {fe_*_ready fe_table_ready fe_end_valid fe_end_stream* fe_end_bit* lit_*}] {
+        foreach pin [get_fanin -to $port -startpoints_only -flat] {
+            if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+                dict set port_registers [get_full_name $cell] 1
+            }
+        }
+    }
+
+    set edits 0
+    for {set round 0} {$round < 4} {incr round} {
+        sta::worst_slack_cmd max
+        set values {}
+        set arrivals {}
+        foreach pin [all_registers -clock clk -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell ref_name] eq "fakeram_256x128"} {
+                continue
+            }
+            set arrival [gp_arrival $pin]
+            if {$arrival ne ""} {
+                lappend values $arrival
+                dict set arrivals [get_full_name $cell] $arrival
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+
+        set early {}
+        set late {}
+        set worst 0.0
+        foreach name [dict keys $port_registers] {
+            if {![dict exists $arrivals $name]} {
+                continue
+            }
+            set offset [expr {[dict get $arrivals $name] - $mean}]
+            if {abs($offset) > abs($worst)} {
+                set worst $offset
+            }
+            set branch [gp_branch [sta::sta_to_db_inst [get_cells $name]]]
+            if {$branch eq ""} {
+                continue
+            }
+            if {![dict exists $early $branch] || $offset < [dict get $early $branch]} {
+                dict set early $branch $offset
+            }
+            if {![dict exists $late $branch] || $offset > [dict get $late $branch]} {
+                dict set late $branch $offset
+            }
+        }
+        puts [format "grt_post: port round %d, mean %.1f ps, worst port register %+.1f ps" $round $mean $worst]
+
+        # Taps: clock nets of the ungated tree
+        set taps {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || ![gp_from_clk $net]} {
+                continue
+            }
+            set driver [gp_driver $net]
+            if {$driver eq "" ||
+                [regexp {^(sram_clock_buffer|clock_balance_buffer|port_skew_buffer|grt_port_buffer)} [[$driver getInst] getName]]} {
+                continue
+            }
+            set arrival [gp_arrival [gp_sta_pin $driver]]
+            if {$arrival ne ""} {
+                lassign [[$driver getInst] getLocation] x y
+                lappend taps [list $net $arrival $x $y]
+            }
+        }
+
+        set plan {}
+        set taken {}
+        dict for {branch low} $early {
+            set high [dict get $late $branch]
+            set pin  [gp_sta_pin $branch]
+            set now  [gp_arrival $pin]
+            set name [[$branch getInst] getName]
+            if {$high > 25.0 && $low > -20.0} {
+                set want [expr {$now - ($high + $low) / 2.0}]
+                lassign [[$branch getInst] getLocation] bx by
+                set best ""
+                foreach tap $taps {
+                    lassign $tap net arrival tx ty
+                    if {$net eq [$branch getNet] || $arrival >= $now - 10.0 ||
+                        ([dict exists $taken $net] && [dict get $taken $net] >= 2)} {
+                        continue
+                    }
+                    set distance [expr {(abs($tx - $bx) + abs($ty - $by)) / double($dbu)}]
+                    if {$distance > 60.0} {
+                        continue
+                    }
+                    set error [expr {abs($arrival + 0.3 * $distance - $want) + 0.2 * $distance}]
+                    if {$best eq "" || $error < $best} {
+                        set best $error
+                        set chosen [list $net $arrival $distance]
+                    }
+                }
+                if {$best eq ""} {
+                    puts [format "grt_post: %s %+.1f to %+.1f ps, no earlier tap within 60 um" $name $low $high]
+                    continue
+                }
+                dict incr taken [lindex $chosen 0]
+                lappend plan [list retap $branch {*}$chosen]
+                puts [format "grt_post: %s %+.1f to %+.1f ps, from %s (%.1f ps, %.0f um) for %.1f ps" \
+                          $name $low $high [[lindex $chosen 0] getName] [lindex $chosen 1] [lindex $chosen 2] $want]
+            } elseif {$low < -25.0 && $high < 20.0} {
+                lappend plan [list delay $branch]
+                puts [format "grt_post: %s %+.1f to %+.1f ps, one delay buffer" $name $low $high]
+            }
+        }
+        if {![llength $plan]} {
+            break
+        }
+        # Delay buffers first: insert_buffer after a reconnection by odb finds
+        # the parasitics stale (EST-0104, seen in the tree step).
+        global_route -start_incremental
+        foreach step [lsort -index 0 $plan] {
+            lassign $step kind branch net
+            if {$kind eq "retap"} {
+                $branch disconnect
+                $branch connect $net
+            } else {
+                set pin [gp_sta_pin $branch]
+                lassign [[$branch getInst] getLocation] x y
+                insert_buffer -buffer_cell $delay_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name grt_port_buffer_$edits -net_name grt_port_$edits
+                set buffer [$block findInst grt_port_buffer_$edits]
+                [[$buffer findITerm Y] getNet] setSigType CLOCK
+            }
+            incr edits
+        }
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+    puts "grt_post: $edits port branch edits"
+    return $edits
+}
+
+if {[catch {
+    if {[grt_post_port_balance]} {
+        repair_timing_helper -hold
+        grt_post_reroute
+        grt_post_state "port balance and hold repair"
+    }
+} message]} {
+    puts "grt_post FAIL port balance: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+
+# repair_timing ran after the step's repair_design; the same repair again, on
+# the nets that the timing repair left.
+if {[catch {
+    for {set round 0} {$round < 2 && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {incr round} {
+        repair_design -slew_margin $::grt_post_margin_slew -cap_margin $::grt_post_margin_slew
+        grt_post_reroute
+        grt_post_state "repair_design round $round"
+    }
+} message]} {
+    puts "grt_post FAIL slew repair: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Scan-in hold
+# ----------------------------------------------------------------------------
+
+# A scan-in pin whose hold slack lies under the step's margin gets a buffer
+# of its own (the slowest threshold voltage, BUFx2) ahead of it, beside its
+# flop; the next round looks again. Only SI pins are buffered here: they
+# carry the shift path alone, so the functional paths are not touched.
+set hold_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set ::grt_post_si_buffers 0
+proc grt_post_si_hold {hold_buffer dbu} {
+    for {set round 0} {$round < 4} {incr round} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -slack_max $::grt_post_margin_hold \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin lib_pin_name] eq "SI"} {
+                lappend pins $pin
+            }
+        }
+        puts "grt_post: hold round $round, [llength $pins] scan-in pins under $::grt_post_margin_hold ps"
+        if {![llength $pins]} {
+            break
+        }
+        foreach pin $pins {
+            set net [get_full_name [get_nets -of_objects $pin]]
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+            insert_buffer -buffer_cell $hold_buffer -net $net -load_pins $pin \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name si_hold_buffer_$::grt_post_si_buffers -net_name si_hold_$::grt_post_si_buffers
+            incr ::grt_post_si_buffers
+        }
+        grt_post_reroute
+    }
+}
+if {[catch {grt_post_si_hold $hold_buffer $dbu} message]} {
+    puts "grt_post FAIL scan-in hold: $message"
+}
+puts "grt_post: $::grt_post_si_buffers scan-in hold buffers"
+grt_post_state "after"
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay min -group_path_count 5 -format end
+
+write_guides $::env(RESULTS_DIR)/route.guide
+source [file join [file dirname [info script]] global_connect.tcl]
