@@ -331,8 +331,8 @@ signoff-ldec: $(LDEC)/6_final.gds
 	exit $$status
 
 # ldec_narrow: its sign-off run, its views, its floorplan check against ldec,
-# the comparison of the two final pin lists, and the RTL miter on its final
-# netlist.
+# the comparison of the two final pin lists, the RTL miter on its final
+# netlist and the scan shift of every chain of that netlist.
 signoff-narrow: $(NARROW)/6_final.gds $(LDEC)/6_final.gds
 	mkdir -p $(CHECKS); status=0; \
 	signoff run signoff/ldec_narrow.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ldec_narrow_full \
@@ -343,6 +343,8 @@ signoff-narrow: $(NARROW)/6_final.gds $(LDEC)/6_final.gds
 	bash scripts/check_rtl_miter.sh $(NARROW)/6_final.v $(CHECKS)/rtl_miter_narrow_final \
 	    > $(CHECKS)/rtl_miter_narrow.log 2>&1 || { status=1; echo "rtl miter (ldec_narrow) FAIL"; }; \
 	grep -E '^RTL MITER' $(CHECKS)/rtl_miter_narrow.log; \
+	python3 scripts/scan_shift.py --netlist $(NARROW)/6_final.v --chains $(SCAN_CHAINS) --jobs 4 \
+	    --out $(CHECKS)/scan_shift_narrow || status=1; \
 	tail -40 $(CHECKS)/signoff_narrow.log; \
 	echo "make signoff-narrow: status $$status"; \
 	exit $$status

@@ -170,14 +170,29 @@ as their share of the cells (run 06).
 
 In ldec_narrow the macro field holds few registers over 290 um, and the tree
 reaches its leaves and SRAM clock buffers through hops of 100 to 170 um that
-the M5 wire model of the tree builder underrates. After the port registers
-are balanced, each buffer in the field that drives registers or a macro is
-therefore moved by half the difference between the worst setup slack of
-what it launches and of what it captures, judged with the platform's clock
-wire resistance: earlier through a chain of BUFx12 every 30 um from an
-earlier clock net, later through delay buffers beside it, in two rounds
+the M5 wire model of the tree builder underrates. After the leaves are split,
+each buffer in the field that drives registers or a macro is therefore moved
+by half the difference between the worst setup slack of what it launches and
+of what it captures, judged with the platform's clock wire resistance:
+earlier through a chain of BUFx12 every 30 um from an earlier clock net,
+later through delay buffers beside it, which stand 4 um apart along the row
+so that their supply current is spread, in two rounds
 (flow/clock_balance.tcl). A branch is left alone while the difference is
-under 80 ps. ldec, whose field has a wider strip, is built without it.
+under 80 ps. A leaf buffer that the tree builder put inside the field while
+all its registers stand west of the field's edge moves to its registers,
+since its net was otherwise routed around the macros (133 um for four
+registers, 138 ps of clock slew at TT in run 10). The port registers are
+balanced on that finished tree: besides the delay buffers above, a clock gate
+whose port registers all arrive more than 30 ps late is fed from an earlier
+net of the ungated tree within 60 um. Run 10 balanced them before the field
+moved, and they ended up to 87 ps late once routed.
+
+At ldec_narrow's global route (flow/grt_post.tcl) the port branches, clock
+gates and the leaf buffers of ungated port registers, are balanced again on
+the global routes' parasitics towards 25 ps of the mean, hold is repaired
+again, the slew repair runs again on what timing repair left, and each scan-in
+pin under the hold margin gets a BUFx2 of its own. ldec, whose field has a
+wider strip, is built without these steps.
 
 The targets of the tree are listed below, at SS unless stated.
 

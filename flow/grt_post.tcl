@@ -35,7 +35,20 @@ proc grt_post_state {label} {
               [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
-estimate_parasitics -global_routing
+# Sign-off holds every pin to 320 ps of slew at SS, while the platform's
+# libraries give the input pins of their logic cells a default limit of
+# 4,000 ps, so the repairs never saw a long net's far-end slew: in run 11 the
+# net of place15590 (BUFx2, 227 ps at its output) reached 364 ps at
+# _83067_/A, 105 ps of wire delay on the worst setup path (-107.6 ps, to a
+# packer clock-gate enable), and no repair reported it. The sign-off limit is
+# set on the whole design here, so that the slew repair below sees it.
+set_max_transition 320 [current_design]
+
+# The detailed placer is run once first (it moves nothing on the legal
+# placement): insert_buffer -location legalises through it, and stopped with
+# a floating-point exception in dpl::Opendp::pointOffMacro in a session where
+# it had not run yet.
+grt_post_reroute
 grt_post_state "before"
 
 # ----------------------------------------------------------------------------
@@ -263,8 +276,9 @@ proc grt_post_port_balance {} {
                 insert_buffer -buffer_cell $delay_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
                     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                     -buffer_name grt_port_buffer_$edits -net_name grt_port_$edits
-                set buffer [$block findInst grt_port_buffer_$edits]
-                [[$buffer findITerm Y] getNet] setSigType CLOCK
+                # The resizer may add a suffix to the names: the new net is
+                # the one now on the branch pin.
+                [$branch getNet] setSigType CLOCK
             }
             incr edits
         }
@@ -302,38 +316,110 @@ if {[catch {
     puts "grt_post FAIL slew repair: $message"
 }
 
+# Clock nets are not the resizer's: in run 11 four clock buffer inputs stood
+# over the limit after it (clock_balance_buffer_162/A 420.2 ps, the chain hop
+# from a far tap; three leaf buffer inputs 352.7 to 375.1 ps). A clock pin
+# over 300 ps gets a BUFx12 halfway between it and its driver.
+set ::grt_post_clock_buffers 0
+proc grt_post_clock_slew {} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set buffer [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]
+    for {set round 0} {$round < 2} {incr round} {
+        set plan {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                if {$pin eq ""} {
+                    continue
+                }
+                set slew [get_property $pin slew_max]
+                if {$slew ne "" && $slew > 300.0} {
+                    lappend plan [list $iterm $pin $driver $slew]
+                }
+            }
+        }
+        puts "grt_post: clock slew round $round, [llength $plan] clock pins over 300 ps"
+        if {![llength $plan]} {
+            break
+        }
+        foreach step $plan {
+            lassign $step iterm pin driver slew
+            lassign [$driver getLocation] dx dy
+            lassign [[$iterm getInst] getLocation] lx ly
+            set x [expr {($dx + $lx) / 2.0 / $dbu}]
+            set y [expr {($dy + $ly) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell $buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+                -location [list $x $y] -buffer_name grt_clock_buffer_$::grt_post_clock_buffers \
+                -net_name grt_clock_$::grt_post_clock_buffers
+            incr ::grt_post_clock_buffers
+            [$iterm getNet] setSigType CLOCK
+            puts [format "grt_post: %s at %.1f ps, a BUFx12 at (%.1f, %.1f) um" [get_full_name $pin] $slew $x $y]
+        }
+        grt_post_reroute
+    }
+}
+if {[catch {grt_post_clock_slew} message]} {
+    puts "grt_post FAIL clock slew: $message"
+}
+
 # ----------------------------------------------------------------------------
 # Scan-in hold
 # ----------------------------------------------------------------------------
 
-# A scan-in pin whose hold slack lies under the step's margin gets a buffer
-# of its own (the slowest threshold voltage, BUFx2) ahead of it, beside its
-# flop; the next round looks again. Only SI pins are buffered here: they
-# carry the shift path alone, so the functional paths are not touched.
+# A scan-in pin whose hold slack lies under the step's margin gets a chain of
+# buffers of its own (the slowest threshold voltage, BUFx2) ahead of it,
+# beside its flop, one for each 8 ps missing and at most 12 a round; the
+# next round looks again. Only SI pins are buffered here: they carry the
+# shift path alone, so the functional paths are not touched. In run 11 the
+# step's repair_timing left such pins at up to -105 ps.
 set hold_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set ::grt_post_si_buffers 0
 proc grt_post_si_hold {hold_buffer dbu} {
     for {set round 0} {$round < 4} {incr round} {
         set pins {}
+        set worst 0.0
         foreach path [find_timing_paths -path_delay min -slack_max $::grt_post_margin_hold \
                           -group_path_count 100000 -endpoint_path_count 1] {
             set pin [get_property $path endpoint]
             if {[get_property $pin lib_pin_name] eq "SI"} {
-                lappend pins $pin
+                set slack [get_property $path slack]
+                lappend pins [list $pin $slack]
+                set worst [expr {min($worst, $slack)}]
             }
         }
-        puts "grt_post: hold round $round, [llength $pins] scan-in pins under $::grt_post_margin_hold ps"
+        puts [format "grt_post: hold round %d, %d scan-in pins under %s ps, worst %+.1f ps" \
+                  $round [llength $pins] $::grt_post_margin_hold $worst]
         if {![llength $pins]} {
             break
         }
-        foreach pin $pins {
-            set net [get_full_name [get_nets -of_objects $pin]]
+        foreach item $pins {
+            lassign $item pin slack
+            set count [expr {min(12, max(1, int(ceil(($::grt_post_margin_hold - $slack) / 8.0))))}]
             lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-            insert_buffer -buffer_cell $hold_buffer -net $net -load_pins $pin \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name si_hold_buffer_$::grt_post_si_buffers -net_name si_hold_$::grt_post_si_buffers
-            incr ::grt_post_si_buffers
+            for {set i 0} {$i < $count} {incr i} {
+                set net [get_full_name [get_nets -of_objects $pin]]
+                insert_buffer -buffer_cell $hold_buffer -net $net -load_pins $pin \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name si_hold_buffer_$::grt_post_si_buffers -net_name si_hold_$::grt_post_si_buffers
+                incr ::grt_post_si_buffers
+            }
         }
         grt_post_reroute
     }
