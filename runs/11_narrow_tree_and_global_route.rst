@@ -100,4 +100,47 @@ up to 12 a round).
 Second global route
 -------------------
 
-(figures follow in this record once the step has ended)
+The step ran again from the same tree with flow/grt_post.tcl as committed in
+e3baac5 (overflow 0 on every layer; 83 min with the hook). The step itself
+gave the same figures as the first time (setup repair's closing line +20.3
+ps; hold repair -61.8 ps left after 23 buffers; report at its end -107.58 ps
+at SS on the same clock-gate enable). grt_post.tcl then printed::
+
+    grt_post before: 20 slew, 0 capacitance violations; setup WNS -107.6 ps; hold WNS -61.6 ps
+    grt_post: port round 0, mean 685.3 ps, worst port register -42.4 ps
+      (5 gates delayed by a BUFx2, 2 ungated leaves retapped)
+    grt_post: port round 1, mean 686.0 ps, worst port register -24.1 ps
+    grt_post: 7 port branch edits
+    (hold repair again: 123 endpoints, 211 buffers, +15.0 ps)
+    grt_post port balance and hold repair: 20 slew, 0 capacitance violations; setup WNS -107.6 ps; hold WNS +14.9 ps
+    [INFO RSZ-0034] Found 14 slew violations.
+    [INFO RSZ-0038] Inserted 26 buffers in 14 nets.
+    grt_post repair_design round 0: 4 slew, 0 capacitance violations; setup WNS -101.6 ps; hold WNS +14.8 ps
+    grt_post: clock slew round 0, 4 clock pins over 300 ps  (a BUFx12 each)
+    grt_post: clock slew round 1, 0 clock pins over 300 ps
+    grt_post: hold round 0, 8 scan-in pins under 15 ps, worst -2.0 ps
+    grt_post: 11 scan-in hold buffers
+    grt_post after: 0 slew, 0 capacitance violations; setup WNS -101.6 ps; hold WNS -9.0 ps
+
+scripts/clock_report.tcl on that database (placement estimate, SS): port
+registers within +38.5 ps of the mean (run 10's global route: +67 ps at the
+tree and +87.1 ps once routed), no port register beyond 40 ps.
+
+What is left, and why detailed routing was started anyway:
+
+- Setup -101.6 ps at SS on the global routes. The timing repair of the
+  step does not see clock-gating checks, so nothing before the routed ECO
+  works on them; with placement parasitics the same database has 15
+  endpoints under zero, worst u_turn.c2_b_tree[4] D at -63.7 ps, and no
+  clock-gate enable among them. Run 10 went from -60.4 ps at global route to
+  -80.9 ps extracted and +10.1 ps after the ECO's threshold-voltage swaps;
+  whether the swaps reach 100 ps here is open until the routed ECO has run.
+- Hold -9.0 ps: the four clock buffers of the clock slew step were put in
+  after the hold repair and moved their leaves' registers (the macro inputs
+  of g_stream[2].g_copy[0] at -9.0 and -4.7 ps, three context-map read
+  groups at about -1.5 ps). The fast ECO swaps work on these; the step's
+  order (clock slew before hold repair) is the fix for the next global route.
+
+Detailed routing was started at 18:19 on 12 threads, since the step's
+remaining misses belong to the ECO stages and a routed database lets them
+be measured on extracted parasitics.

@@ -25,13 +25,15 @@ rest); only the rtl check is open, a tool item (below and in signoff/pending) fo
 register-by-register miter stands in and passed. The project's own checks in that run passed as well. Run 10 ran
 ldec's ECO stages again with the flow of commit 5bfc7c9 and got a bit-identical final database, so run 09's figures
 stand for the current ECO stages. The stages before them were built by the flow of commit 325d6d0 and not rebuilt
-since; the flow's changes after it (flow/clock_balance.tcl and its call in flow/cts_post.tcl) act on ldec_narrow
-only, but no rebuild has shown that. The rtl check, run again alone, printed the same figures.
+since; the flow's changes after it (flow/clock_balance.tcl, the port-gate retapping and the order of steps in
+flow/cts_post.tcl, flow/grt_post.tcl) are written to act on ldec_narrow only, but no rebuild of ldec has shown that.
+The rtl check, run again alone in runs 10 and 11, printed the same figures.
 
 **ldec_narrow: SIGNOFF FAIL.** Run 10 routed it with no violation and signed it off (`make signoff-narrow
 SIGNOFF_ARGS=--record`): setup met and 24 checks passed, with hold, slew, clock slew, port-register skew and IR drop
 failed and rtl open (table below, causes in runs/10_narrow_route_and_signoff.rst). Its views are written, and the
-comparison of the two final pin lists passed.
+comparison of the two final pin lists passed. Run 11 has rebuilt its tree and global route for those causes; its
+routing and sign-off are not finished (below).
 
 Release 1.0 is not made: ldec_narrow fails sign-off, and no `make signoff` of both revisions from a clean checkout
 has run.
@@ -92,11 +94,16 @@ ldec_narrow, run 10 (global route of run 09 with the flow of commit ceb3b04, det
 | power at TT | estimate | 95.3 mW (SRAM power from Liberty: an estimate) | \- | 10 | 5bfc7c9 |
 | rtl check | pass | open, the same tool item as ldec's (signoff/pending) | open | 10 | 5bfc7c9 |
 
-Causes named by run 10 and not yet answered by a new layout: global route ended with the same slew misses that
-sign-off found (its repair_design left them), one table-write leaf gathered sinks 133 um apart, the port registers
-are balanced before the narrowed field's branches are moved, the delay buffers of flow/clock_balance.tcl stand
-together where VDD and VSS drop most, and hold repair stalls on scan SI endpoints. Trying them needs a new tree, global
-and detailed route (about 4 hours).
+Run 11 (runs/11_narrow_tree_and_global_route.rst, flow of commit e3baac5) answered run 10's causes in a new tree and
+global route of ldec_narrow, with no sign-off yet: the field is balanced before the port registers, late port gates
+and ungated leaves are fed from earlier tree nets, field-edge leaves move to their registers, the delay buffers of
+flow/clock_balance.tcl stand 4 um apart, and at the end of global route (flow/grt_post.tcl) the port branches are
+balanced again, the sign-off slew limit of 320 ps is set on every pin (the platform's libraries leave input pins at a
+4,000 ps default, which is why run 10's repairs never saw the far-end slews), clock pins over 300 ps get a buffer
+and scan-in pins under the hold margin get buffer chains. Global route then ended with port registers within
++38.5 ps of the mean, no slew miss, setup -101.6 ps at SS (the step's timing repair does not count clock-gating
+checks; placement parasitics give -63.7 ps) and hold -9.0 ps. Its detailed routing, the ECO stages and the sign-off
+are not finished in this commit: the figures in the table above are still run 10's.
 
 A known miss of the testbench stays in: with one of two entries taken, the frozen RTL holds fe_word_ready and
 fe_desc_ready low for a cycle while the slot has room (scripts/check_ready_rule.sh, which CI requires to fail until
@@ -132,8 +139,11 @@ design, and the input ready rule (scripts/check_ready_rule.sh), which must still
 | `make scan-shift`, `make scan-shift-fault` | scan shift simulation of every chain, and the same with a cut chain |
 | `make signoff` | `make signoff-ldec`, then `make signoff-narrow`; each runs whatever the other gave, and the target fails if either failed |
 | `make signoff-ldec` | ldec from a clean checkout to GDS, then `signoff run`, the RTL miter, the views and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
-| `make signoff-narrow` | ldec_narrow to GDS, then `signoff run signoff/ldec_narrow.toml`, its views, its floorplan check against ldec, the comparison of the two final pin lists and the RTL miter on its final netlist |
+| `make signoff-narrow` | ldec_narrow to GDS, then `signoff run signoff/ldec_narrow.toml`, its views, its floorplan check against ldec, the comparison of the two final pin lists, the RTL miter and the scan shift of every chain on its final netlist |
 | `python3 model/gen_vectors.py` | regenerates tests/cases/ |
+
+A stage is rebuilt when the content of its scripts changes, not their dates: each stage depends on a stamp under
+build/flow/ that holds the SHA-1 of its scripts and is rewritten only when that changes.
 
 ## Layout of the repository
 
