@@ -144,3 +144,16 @@ What is left, and why detailed routing was started anyway:
 Detailed routing was started at 18:19 on 12 threads, since the step's
 remaining misses belong to the ECO stages and a routed database lets them
 be measured on extracted parasitics.
+
+Detailed routing
+----------------
+
+Started at 18:19 on 12 threads from the second global route::
+
+    passes      39,974 (41 min with the set-up), 6,460, 5,241, ...
+    run 10      39,461, 6,526, 5,040, 188, 11, 2, 2, 0 in 2 h 20 min
+
+The first pass is within 1.3% of run 10's: the changes of this run did not
+touch what drives it (placement density and pin access). The routed
+database is not in this commit's figures; the ECO stages and sign-off of
+run 11 are still to run.
