@@ -150,10 +150,12 @@ Detailed routing
 
 Started at 18:19 on 12 threads from the second global route::
 
-    passes      39,974 (41 min with the set-up), 6,460, 5,241, ...
+    passes      39,974 (41 min with the set-up), 6,460, 5,241, 235, 4, 4, then stopped at 2 h 33 min
     run 10      39,461, 6,526, 5,040, 188, 11, 2, 2, 0 in 2 h 20 min
 
 The first pass is within 1.3% of run 10's: the changes of this run did not
-touch what drives it (placement density and pin access). The routed
-database is not in this commit's figures; the ECO stages and sign-off of
-run 11 are still to run.
+touch what drives it (placement density and pin access). Detailed routing
+was stopped by hand at 20:52 with 4 violations left, before it ended, so
+that the session could close; no routed database was written. The routing,
+the ECO stages and the sign-off of run 11 are still to run, from the global
+route of this run (about 2 h 30 min of routing).

@@ -102,8 +102,9 @@ balanced again, the sign-off slew limit of 320 ps is set on every pin (the platf
 4,000 ps default, which is why run 10's repairs never saw the far-end slews), clock pins over 300 ps get a buffer
 and scan-in pins under the hold margin get buffer chains. Global route then ended with port registers within
 +38.5 ps of the mean, no slew miss, setup -101.6 ps at SS (the step's timing repair does not count clock-gating
-checks; placement parasitics give -63.7 ps) and hold -9.0 ps. Its detailed routing, the ECO stages and the sign-off
-are not finished in this commit: the figures in the table above are still run 10's.
+checks; placement parasitics give -63.7 ps) and hold -9.0 ps. Its detailed routing came down to 4 violations in 2 h 33 min
+and was stopped before it ended; the routing, the ECO stages and the sign-off are still to run, and the figures in
+the table above are still run 10's.
 
 A known miss of the testbench stays in: with one of two entries taken, the frozen RTL holds fe_word_ready and
 fe_desc_ready low for a cycle while the slot has room (scripts/check_ready_rule.sh, which CI requires to fail until
