@@ -36,6 +36,8 @@ run  level          commit       stage reached         WNS      TNS       hold  
 09b  ldec_narrow    ceb3b04      global route          +19.7    \-        -16.9   0        \-     \-       09_tree_order_and_narrow_clock.rst
 10a  ldec           5bfc7c9      ECO stages again      +11.7    0         +5.6    0        0      12,583   10_narrow_route_and_signoff.rst
 10b  ldec_narrow    5bfc7c9      GDS, ECO, sign-off    +10.1    0         -6.3    0        0      13,048   10_narrow_route_and_signoff.rst
+11a  ldec_narrow    e3baac5      global route          -101.6   \-       -9.0    0        \-     \-       11_narrow_tree_and_global_route.rst
+11b  ldec_narrow    e3baac5      detailed route, stop  \-       \-        \-      \-       4      \-       11_narrow_tree_and_global_route.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -72,3 +74,7 @@ Run 10a ran ldec's ECO stages again with flow/eco.tcl of commit 5bfc7c9. The fin
 detail and finished it with the ECO stages of commit 5bfc7c9; its timing and area are sign-off's own, from
 `make signoff-narrow SIGNOFF_ARGS=--record` (SIGNOFF FAIL: ir, slack, clocks and electrical failed, rtl open), and its
 DRC column counts the router's last pass.
+
+Run 11a's figures are flow/grt_post.tcl's closing line at the end of global route (global-route parasitics, both
+corners loaded, clock-gating checks counted). Run 11b's detailed routing was stopped by hand at 4 violations
+before it ended, so it has no routed database and no layout picture; runs/ldec_narrow_routed.png is run 10's.
