@@ -36,7 +36,7 @@ run  level          commit       stage reached         WNS      TNS       hold  
 09b  ldec_narrow    ceb3b04      global route          +19.7    \-        -16.9   0        \-     \-       09_tree_order_and_narrow_clock.rst
 10a  ldec           5bfc7c9      ECO stages again      +11.7    0         +5.6    0        0      12,583   10_narrow_route_and_signoff.rst
 10b  ldec_narrow    5bfc7c9      GDS, ECO, sign-off    +10.1    0         -6.3    0        0      13,048   10_narrow_route_and_signoff.rst
-11a  ldec_narrow    e3baac5      global route          -101.6   \-       -9.0    0        \-     \-       11_narrow_tree_and_global_route.rst
+11a  ldec_narrow    e3baac5      global route          -101.6   \-        -9.0    0        \-     \-       11_narrow_tree_and_global_route.rst
 11b  ldec_narrow    e3baac5      detailed route, stop  \-       \-        \-      \-       4      \-       11_narrow_tree_and_global_route.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
