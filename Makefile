@@ -143,22 +143,27 @@ ECO          = ECO_ARGS="-in $(2) -out $(3) -corner $(4) -margin $(5)" LEVEL_SDC
                >> $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_$(4).log 2>&1 \
                || { tail -20 $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_$(4).log; exit 1; }
 
-# Between them, a slew miss left after the swaps gets a stronger driver
-# where its wires can stay as they are (flow/eco_resize.tcl plans it on the
-# slow extraction, flow/eco_resize.py makes it).
-ECO_RESIZE   = ECO_ARGS="-in $(2) -spef $(basename $(2)).spef -plan $(basename $(3)).plan" \
-               LEVEL_SDC=$(CURDIR)/constraints/func.sdc \
+# Between them, a slew miss or a setup miss left after the swaps gets a
+# stronger cell where its wires can stay as they are (flow/eco_resize.tcl
+# plans it on the slow extraction, flow/eco_resize.py makes it). A second
+# pass plans again around the sizes that the first could not make among
+# their neighbours; the wires are those of the slow session's extraction.
+# Arguments: level, input, output, extraction, refused sizes of earlier passes.
+ECO_RESIZE   = ECO_ARGS="-in $(2) -spef $(4) -plan $(basename $(3)).plan $(if $(5),-exclude $(5))" \
+               LEVEL_SDC=$(CURDIR)/constraints/func.sdc DONT_USE_CELLS='$(DONT_USE)' \
                openroad -no_splash -no_init -exit -threads $(NUM_CORES) flow/eco_resize.tcl \
-               > $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_resize.log 2>&1 \
+               > $(WORK_HOME)/logs/asap7/$(1)/base/$(basename $(notdir $(3))).log 2>&1 \
                && openroad -python -no_splash flow/eco_resize.py $(2) $(basename $(3)).plan $(3) \
-               >> $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_resize.log 2>&1 \
-               || { tail -20 $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_resize.log; exit 1; }
+               >> $(WORK_HOME)/logs/asap7/$(1)/base/$(basename $(notdir $(3))).log 2>&1 \
+               || { tail -20 $(WORK_HOME)/logs/asap7/$(1)/base/$(basename $(notdir $(3))).log; exit 1; }
 
 %/5_route.odb: %/5_3_fillcell.odb $(call STAMP,eco)
 	$(call ECO,$(call level,$*),$*/5_3_fillcell.odb,$*/5_4_eco_slow.odb,slow,10)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_slow.log | grep -v '^eco swap'
-	$(call ECO_RESIZE,$(call level,$*),$*/5_4_eco_slow.odb,$*/5_4_eco_resize.odb)
-	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_resize.log
+	$(call ECO_RESIZE,$(call level,$*),$*/5_4_eco_slow.odb,$*/5_4_eco_resize1.odb,$*/5_4_eco_slow.spef,)
+	grep '^eco resize\( setup\|:.*planned cells\)' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_resize1.log
+	$(call ECO_RESIZE,$(call level,$*),$*/5_4_eco_resize1.odb,$*/5_4_eco_resize.odb,$*/5_4_eco_slow.spef,$*/5_4_eco_resize1.unfit)
+	grep '^eco resize\( setup\|:.*planned cells\)' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_resize.log
 	$(call ECO,$(call level,$*),$*/5_4_eco_resize.odb,$*/5_4_eco_typical.odb,typical,57)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_typical.log | grep -v '^eco swap'
 	$(call ECO,$(call level,$*),$*/5_4_eco_typical.odb,$*/5_4_eco_fast.odb,fast,5)

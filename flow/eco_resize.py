@@ -3,6 +3,7 @@
 # ============================================================================
 #
 # openroad -python flow/eco_resize.py IN.odb PLAN.txt OUT.odb
+# writes OUT.unfit, one "cell master" line for each planned size refused.
 #
 # Each line of the plan (flow/eco_resize.tcl) names a cell, its master, and
 # stronger masters of the same function and threshold voltage in the order to
@@ -103,7 +104,40 @@ def via_bottom_box(block, via_name, layer_name):
     return None
 
 
-def check(block, inst, old_master, new_master, name, old_name, new_name):
+class Grid:
+    """Cells by 5 um bins, so that a resize looks only at its neighbours
+    (the setup plan names over a hundred cells, and a walk over every cell
+    of the block for each would take hours)."""
+
+    def __init__(self, block):
+        self.size = 5 * block.getDbUnitsPerMicron()
+        self.bins = {}
+        for inst in block.getInsts():
+            self.add(inst)
+
+    def keys(self, x1, y1, x2, y2):
+        for i in range(x1 // self.size, x2 // self.size + 1):
+            for j in range(y1 // self.size, y2 // self.size + 1):
+                yield (i, j)
+
+    def add(self, inst):
+        box = inst.getBBox()
+        for key in self.keys(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+            self.bins.setdefault(key, {})[inst.getName()] = inst
+
+    def remove(self, inst):
+        box = inst.getBBox()
+        for key in self.keys(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+            self.bins.get(key, {}).pop(inst.getName(), None)
+
+    def near(self, x1, y1, x2, y2):
+        found = {}
+        for key in self.keys(x1, y1, x2, y2):
+            found.update(self.bins.get(key, {}))
+        return list(found.values())
+
+
+def check(block, grid, inst, old_master, new_master, name, old_name, new_name):
     """Reasons why new_master cannot replace inst with its wires kept, the
     filler cells under the new outline, and that outline."""
     if sorted(m.getName() for m in old_master.getMTerms()) != sorted(m.getName() for m in new_master.getMTerms()):
@@ -144,7 +178,7 @@ def check(block, inst, old_master, new_master, name, old_name, new_name):
     if new_rect.yMin() != old_rect.yMin() or new_rect.yMax() != old_rect.yMax():
         reasons.append("the new outline is not in the old row")
     covered = []
-    for other in block.getInsts():
+    for other in grid.near(new_rect.xMin(), new_rect.yMin(), new_rect.xMax(), new_rect.yMax()):
         if other.getName() == name:
             continue
         other_box = other.getBBox()
@@ -162,7 +196,8 @@ def check(block, inst, old_master, new_master, name, old_name, new_name):
     own = {iterm.getNet().getName() for iterm in inst.getITerms() if iterm.getNet() is not None}
     near = {}
     reach = 2000
-    for other in block.getInsts():
+    for other in grid.near(new_rect.xMin() - reach, new_rect.yMin() - reach,
+                           new_rect.xMax() + reach, new_rect.yMax() + reach):
         other_box = other.getBBox()
         if (other_box.xMax() < new_rect.xMin() - reach or other_box.xMin() > new_rect.xMax() + reach
                 or other_box.yMax() < new_rect.yMin() - reach or other_box.yMin() > new_rect.yMax() + reach):
@@ -195,6 +230,8 @@ def main():
     vss = block.findNet("VSS")
     if vdd is None or vss is None:
         fail("the block has no VDD or VSS net")
+    grid = Grid(block)
+    unfit = []
     resized = 0
     for fields in lines:
         if len(fields) < 3:
@@ -211,9 +248,10 @@ def main():
             new_master = database.findMaster(new_name)
             if new_master is None:
                 fail(f"no master {new_name}")
-            reasons, covered, new_rect = check(block, inst, old_master, new_master, name, old_name, new_name)
+            reasons, covered, new_rect = check(block, grid, inst, old_master, new_master, name, old_name, new_name)
             if reasons:
                 print(f"eco resize: {name} not made a {new_name}: " + "; ".join(reasons[:4]))
+                unfit.append(f"{name} {new_name}")
                 continue
             chosen = (new_name, new_master, covered, new_rect)
             break
@@ -230,9 +268,12 @@ def main():
         orient = covered[0].getOrient() if covered else inst.getOrient()
         for cell in covered:
             print(f"eco resize: removed {cell.getName()} ({cell.getMaster().getName()})")
+            grid.remove(cell)
             odb.dbInst.destroy(cell)
+        grid.remove(inst)
         if not inst.swapMaster(new_master):
             fail(f"swapMaster refused {name} -> {new_name}")
+        grid.add(inst)
         box = inst.getBBox()
         gaps = [(span_min, box.xMin()), (box.xMax(), span_max)]
         fillers = [database.findMaster(f"FILLER_ASAP7_75t_{flavour}"),
@@ -248,6 +289,7 @@ def main():
                     cell.setOrient(orient)
                     cell.setLocation(x, box.yMin())
                     cell.setPlacementStatus("PLACED")
+                    grid.add(cell)
                     for iterm in cell.getITerms():
                         kind = iterm.getMTerm().getSigType()
                         if kind == "POWER":
@@ -261,7 +303,12 @@ def main():
         print(f"eco resize: {name} {old_name} -> {new_name} at {inst.getLocation()}, {count} fillers placed again")
         resized += 1
     odb.write_db(database, sys.argv[3])
-    print(f"eco resize: {resized} of {len(lines)} planned cells resized; wrote {sys.argv[3]}")
+    # The sizes refused here, so that a second plan can go round them.
+    unfit_file = sys.argv[3].rsplit(".", 1)[0] + ".unfit"
+    with open(unfit_file, "w") as handle:
+        handle.write("".join(line + "\n" for line in unfit))
+    print(f"eco resize: {resized} of {len(lines)} planned cells resized; {len(unfit)} refused sizes "
+          f"written to {unfit_file}; wrote {sys.argv[3]}")
 
 
 main()
