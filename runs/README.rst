@@ -38,6 +38,8 @@ run  level          commit       stage reached         WNS      TNS       hold  
 10b  ldec_narrow    5bfc7c9      GDS, ECO, sign-off    +10.1    0         -6.3    0        0      13,048   10_narrow_route_and_signoff.rst
 11a  ldec_narrow    e3baac5      global route          -101.6   \-        -9.0    0        \-     \-       11_narrow_tree_and_global_route.rst
 11b  ldec_narrow    e3baac5      detailed route, stop  \-       \-        \-      \-       4      \-       11_narrow_tree_and_global_route.rst
+12a  ldec_narrow    (see record) GDS, ECO, sign-off    -13.7    -13.7     -13.6   0        0      13,076   12_narrow_route_and_resize.rst
+12b  ldec_narrow    3a4956c      GDS, ECO, sign-off    +2.0     0         -13.6   0        0      13,076   12_narrow_route_and_resize.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -77,4 +79,10 @@ DRC column counts the router's last pass.
 
 Run 11a's figures are flow/grt_post.tcl's closing line at the end of global route (global-route parasitics, both
 corners loaded, clock-gating checks counted). Run 11b's detailed routing was stopped by hand at 4 violations
-before it ended, so it has no routed database and no layout picture; runs/ldec_narrow_routed.png is run 10's.
+before it ended, so it has no routed database and no layout picture.
+
+Runs 12a and 12b routed run 11a's global route in detail (first pass 39,974, 0 violations after 8 passes, 2 h 35 min)
+and finished it with the ECO stages; their timing and area are sign-off's own (signoff 1.6d, `signoff run
+signoff/ldec_narrow.toml`, SIGNOFF FAIL: slack failed, rtl open). Run 12a's ECO used a first form of the setup plan
+of flow/eco_resize.tcl that was not committed (one pass, which kept its first size in the session); run 12b used
+commit 3a4956c and was recorded (--record). runs/ldec_narrow_routed.png is run 12b's.

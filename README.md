@@ -13,7 +13,7 @@ The six facing macro pairs stand flush with the south edge at the east end.*
 
 ![ldec_narrow after routing](runs/ldec_narrow_routed.png)
 
-*ldec_narrow routed (run 10), in the same colours: 98.82 um high against ldec's 108.27 um.*
+*ldec_narrow routed (run 12b, flow of commit 3a4956c), in the same colours: 98.82 um high against ldec's 108.27 um.*
 
 ## Status
 
@@ -23,17 +23,20 @@ The six facing macro pairs stand flush with the south edge at the east end.*
 checks (setup, hold, electrical, clocks, routing, drc, lvs, IR drop, power, gate-level simulation, mutants and the
 rest); only the rtl check is open, a tool item (below and in signoff/pending) for which the project's own
 register-by-register miter stands in and passed. The project's own checks in that run passed as well. Run 10 ran
-ldec's ECO stages again with the flow of commit 5bfc7c9 and got a bit-identical final database, so run 09's figures
-stand for the current ECO stages. The stages before them were built by the flow of commit 325d6d0 and not rebuilt
-since; the flow's changes after it (flow/clock_balance.tcl, the port-gate retapping and the order of steps in
-flow/cts_post.tcl, flow/grt_post.tcl) are written to act on ldec_narrow only, but no rebuild of ldec has shown that.
-The rtl check, run again alone in runs 10 and 11, printed the same figures.
+ldec's ECO stages again with the flow of commit 5bfc7c9 and got a bit-identical final database. The stages before
+them were built by the flow of commit 325d6d0 and not rebuilt since; the flow's changes after it
+(flow/clock_balance.tcl, the port-gate retapping and the order of steps in flow/cts_post.tcl, flow/grt_post.tcl) are
+written to act on ldec_narrow only, but no rebuild of ldec has shown that. The ECO stages of commit 3a4956c
+(flow/eco_resize.tcl's setup plan and second resize pass, which act on both revisions) have not run on ldec. The rtl
+check, run again alone in runs 10 and 11 and within ldec_narrow's sign-off in run 12, printed the same figures.
 
-**ldec_narrow: SIGNOFF FAIL.** Run 10 routed it with no violation and signed it off (`make signoff-narrow
-SIGNOFF_ARGS=--record`): setup met and 24 checks passed, with hold, slew, clock slew, port-register skew and IR drop
-failed and rtl open (table below, causes in runs/10_narrow_route_and_signoff.rst). Its views are written, and the
-comparison of the two final pin lists passed. Run 11 has rebuilt its tree and global route for those causes; its
-routing and sign-off are not finished (below).
+**ldec_narrow: SIGNOFF FAIL, on hold alone.** Run 12b (runs/12_narrow_route_and_resize.rst) routed run 11's tree
+and global route with no violation, ran the ECO stages of commit 3a4956c and signed it off (`signoff run
+signoff/ldec_narrow.toml --record`, signoff 1.6d): 27 checks passed, among them setup (+2.0 ps at SS) and slew, clock
+slew, port-register skew and IR drop, which run 10 had failed; hold at FF failed by 13.6 ps on four SRAM address
+pins, and rtl is open (the tool item of ldec). The project's own checks of `make signoff-narrow` passed on that
+database: the RTL miter, the scan shift of every chain, the floorplan check against ldec, the pin-list comparison
+and the views.
 
 Release 1.0 is not made: ldec_narrow fails sign-off, and no `make signoff` of both revisions from a clean checkout
 has run.
@@ -68,7 +71,7 @@ size, the testbench, coverage and mutants, gate-level simulation of both netlist
 constraints for both modes with the proven write-data hold exception, scan stitching and the scan shift of every chain
 on the final netlist, the clock tree (insertion, port skew and clock-pin slew), routing with no violation, setup and
 hold at every corner, slew and capacitance, IR drop, drc and lvs on the final layout, the RTL miter, the hand-off
-views of ldec, and the pin-list comparison on both revisions' final databases (run 10).
+views of ldec, and the pin-list comparison on both revisions' final databases (runs 10 and 12b).
 
 Open for ldec: the rtl check, a tool item (it pairs registers by names that its reading of the RTL and synthesis give
 differently; runs 09 and 10 printed 2,332 of 19,380 registers and 112 of 1,668 macro inputs; scripts/check_rtl_miter.sh,
@@ -76,35 +79,32 @@ differently; runs 09 and 10 printed 2,332 of 19,380 registers and 112 of 1,668 m
 5,000, although routing ended clean in 1 h 44 min. The BUFx5 that the ECO put on place12176's net leaves 2 ps of
 slew margin.
 
-ldec_narrow, run 10 (global route of run 09 with the flow of commit ceb3b04, detailed route, ECO stages of commit
-5bfc7c9, `make signoff-narrow SIGNOFF_ARGS=--record`):
+ldec_narrow, run 12b (tree and global route of run 11 with the flow of commit e3baac5, detailed route, ECO stages
+of commit 3a4956c, `signoff run signoff/ldec_narrow.toml -j 12 --record`; the own checks run one by one with the
+commands of `make signoff-narrow`):
 
 | target | requirement | measured | status | run | commit |
 |---|---|---|---|---|---|
-| setup at SS | slack at least 0 | +10.1 ps, u_turn.c3_go to a packer clock-gate enable (macro paths are estimates) | passed | 10 | 5bfc7c9 |
-| hold at FF | slack at least 0 | -6.3 ps on 7 scan SI endpoints of u_context_map's read groups (-22.5 ps in all) | failed | 10 | 5bfc7c9 |
-| slew at SS | at most 320 ps | 28 pins over, worst 486.3 ps (table-write bit into trees[65] of 16 context-map rows) | failed | 10 | 5bfc7c9 |
-| clock-pin slew at TT | at most 60 ps | 137.9 ps on one 133 um table-write leaf, 4 pins over | failed | 10 | 5bfc7c9 |
-| port registers' clock arrival | within 53 ps of the mean | 87.1 ps at SS, 60.3 at TT, 47.1 at FF | failed | 10 | 5bfc7c9 |
-| static IR drop | at most 3% per rail | VDD 2.58%; VSS 4.50% in the sign-off run, 3.009% with the north VSS bump row counted (commit 736f986, `--only ir`) | failed | 10 | 736f986 |
-| routing, drc, lvs | clean | router 0 violations (first pass 39,461; 2 h 20 min); routing, drc and lvs passed | passed | 10 | 5bfc7c9 |
-| same netlist as ldec | frozen logic and pin order | frozen passed; own miter on the final netlist: 80,967 points equal | passed | 10 | 5bfc7c9 |
-| pin lists | ldec's pins, north moved down | compare_pins.py on the final databases passed for all 669 pins | passed | 10 | 5bfc7c9 |
-| die area goal | at most 53,060 um2 | 53,053 um2 | passed | 10 | 5bfc7c9 |
-| power at TT | estimate | 95.3 mW (SRAM power from Liberty: an estimate) | \- | 10 | 5bfc7c9 |
-| rtl check | pass | open, the same tool item as ldec's (signoff/pending) | open | 10 | 5bfc7c9 |
+| setup at SS | slack at least 0 | +2.0 ps, u_turn.prev1[1][2] to u_turn.c2_b_tree[4] (the C2 path; macro paths are estimates) | passed | 12b | 3a4956c |
+| hold at FF | slack at least 0 | -13.6 ps on 4 addr_in pins of g_stream[2].g_copy[0] from u_table_write.g_pair[1] (-28.3 ps in all) | failed | 12b | 3a4956c |
+| slew at SS | at most 320 ps | 0 pins over; worst 307.5 ps (u_context_map.g_row[26].trees[68] SI) | passed | 12b | 3a4956c |
+| clock-pin slew at TT | at most 60 ps | 57.2 ps (u_context_map.g_row[51].trees[14]) | passed | 12b | 3a4956c |
+| port registers' clock arrival | within 53 ps of the mean | 27.5 ps at SS, 31.1 at TT, 33.5 at FF | passed | 12b | 3a4956c |
+| static IR drop | at most 3% per rail | VDD 2.54%, VSS 2.74% | passed | 12b | 3a4956c |
+| routing, drc, lvs | clean | router 0 violations (first pass 39,974; 2 h 35 min); routing, drc and lvs passed | passed | 12b | 3a4956c |
+| same netlist as ldec | frozen logic and pin order | frozen passed; own miter on the final netlist: 80,967 points equal | passed | 12b | 3a4956c |
+| pin lists | ldec's pins, north moved down | compare_pins.py on the final databases: the revision keeps ldec's pins | passed | 12b | 3a4956c |
+| die area goal | at most 53,060 um2 | 53,053 um2 | passed | 12b | 3a4956c |
+| power at TT | estimate | 95.3 mW (SRAM power from Liberty: an estimate) | \- | 12b | 3a4956c |
+| rtl check | pass | open, the same tool item as ldec's (signoff/pending) | open | 12b | 3a4956c |
 
-Run 11 (runs/11_narrow_tree_and_global_route.rst, flow of commit e3baac5) answered run 10's causes in a new tree and
-global route of ldec_narrow, with no sign-off yet: the field is balanced before the port registers, late port gates
-and ungated leaves are fed from earlier tree nets, field-edge leaves move to their registers, the delay buffers of
-flow/clock_balance.tcl stand 4 um apart, and at the end of global route (flow/grt_post.tcl) the port branches are
-balanced again, the sign-off slew limit of 320 ps is set on every pin (the platform's libraries leave input pins at a
-4,000 ps default, which is why run 10's repairs never saw the far-end slews), clock pins over 300 ps get a buffer
-and scan-in pins under the hold margin get buffer chains. Global route then ended with port registers within
-+38.5 ps of the mean, no slew miss, setup -101.6 ps at SS (the step's timing repair does not count clock-gating
-checks; placement parasitics give -63.7 ps) and hold -9.0 ps. Its detailed routing came down to 4 violations in 2 h 33 min
-and was stopped before it ended; the routing, the ECO stages and the sign-off are still to run, and the figures in
-the table above are still run 10's.
+The hold misses come from the global route of run 11: flow/grt_post.tcl gives clock pins over 300 ps a buffer after
+its hold repair, and one such buffer (on the branch of u_table_write.g_pair[1]'s clock gate) moved those registers'
+clock. The routed block's ECO only swaps threshold voltages and resizes cells in place, and the short paths are
+chains of RVT hold buffers, so the fix is the order of flow/grt_post.tcl (clock-slew buffers and port balance before
+the hold repair), which means another global route (about 83 min) and detailed route (about 2 h 35 min). Setup at
+SS holds by 2.0 ps: the ECO's threshold-voltage swaps took the extracted -147.7 ps to -13.7 ps, and larger drives
+where the routed wires allow them (flow/eco_resize.tcl, new in run 12) took it to +2.0 ps.
 
 A known miss of the testbench stays in: with one of two entries taken, the frozen RTL holds fe_word_ready and
 fe_desc_ready low for a cycle while the slot has room (scripts/check_ready_rule.sh, which CI requires to fail until
