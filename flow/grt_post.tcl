@@ -7,6 +7,9 @@
 # ldec_narrow only (Makefile, POST_GLOBAL_ROUTE_TCL). ldec's global route of
 # run 09 kept the plain hook, and keeps it until ldec is rebuilt.
 #
+# Order: slew repair, clock-slew buffers, port balance, hold repair, scan-in
+# hold buffers, then a last slew repair if the hold buffers made a miss.
+#
 # Run 10: the step's repair_design buffered 670 nets, and its final report
 # still listed 29 pins over the 320 ps slew limit (550.7 ps at
 # u_context_map.g_row[3].trees[65] D, the table-write bit into trees[65] of
@@ -290,15 +293,6 @@ proc grt_post_port_balance {} {
     return $edits
 }
 
-if {[catch {
-    if {[grt_post_port_balance]} {
-        repair_timing_helper -hold
-        grt_post_reroute
-        grt_post_state "port balance and hold repair"
-    }
-} message]} {
-    puts "grt_post FAIL port balance: $message"
-}
 
 # ----------------------------------------------------------------------------
 # Slew and capacitance
@@ -379,6 +373,26 @@ if {[catch {grt_post_clock_slew} message]} {
 }
 
 # ----------------------------------------------------------------------------
+# Port balance and hold repair, on the final clock
+# ----------------------------------------------------------------------------
+
+# Run 11 balanced the port branches and repaired hold before the slew repair
+# and the clock-slew buffers above; one of those buffers (on the leaf that
+# clocks u_table_write.g_pair[1]'s gate) then moved its registers' clock, and
+# their paths into g_stream[2].g_copy[0]'s address pins missed hold by
+# 13.6 ps at FF in run 12's sign-off, where the routed block's ECO could not
+# mend them. So every step that moves a clock or adds a buffer to a data net
+# comes first, and hold is repaired last, on the clock as it will stay.
+if {[catch {
+    grt_post_port_balance
+    repair_timing_helper -hold
+    grt_post_reroute
+    grt_post_state "port balance and hold repair"
+} message]} {
+    puts "grt_post FAIL port balance and hold repair: $message"
+}
+
+# ----------------------------------------------------------------------------
 # Scan-in hold
 # ----------------------------------------------------------------------------
 
@@ -428,6 +442,18 @@ if {[catch {grt_post_si_hold $hold_buffer $dbu} message]} {
     puts "grt_post FAIL scan-in hold: $message"
 }
 puts "grt_post: $::grt_post_si_buffers scan-in hold buffers"
+
+# A slew miss that the hold buffers made is repaired once more; repair_design
+# only adds delay on data nets, so hold stays as it is.
+if {[catch {
+    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+        repair_design -slew_margin $::grt_post_margin_slew -cap_margin $::grt_post_margin_slew
+        grt_post_reroute
+        grt_post_state "repair_design after hold"
+    }
+} message]} {
+    puts "grt_post FAIL slew repair after hold: $message"
+}
 grt_post_state "after"
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay min -group_path_count 5 -format end
