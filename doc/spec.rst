@@ -187,12 +187,16 @@ whose port registers all arrive more than 30 ps late is fed from an earlier
 net of the ungated tree within 60 um. Run 10 balanced them before the field
 moved, and they ended up to 87 ps late once routed.
 
-At ldec_narrow's global route (flow/grt_post.tcl) the port branches, clock
-gates and the leaf buffers of ungated port registers, are balanced again on
-the global routes' parasitics towards 25 ps of the mean, hold is repaired
-again, the slew repair runs again on what timing repair left, and each scan-in
-pin under the hold margin gets a BUFx2 of its own. ldec, whose field has a
-wider strip, is built without these steps.
+At ldec_narrow's global route (flow/grt_post.tcl) the slew repair runs again
+on what timing repair left, with the sign-off limit of 320 ps on every pin,
+a clock pin over 300 ps gets a BUFx12 halfway to its driver, the port
+branches (clock gates and the leaf buffers of ungated port registers) are
+balanced again on the global routes' parasitics towards 25 ps of the mean,
+and only then is hold repaired, on the clock as it will stay, before each
+scan-in pin under the hold margin gets BUFx2 cells of its own. Run 11 put
+the clock-pin buffers in after the hold repair, and one of them left four
+SRAM address pins 13.6 ps short of hold in run 12's sign-off. ldec, whose
+field has a wider strip, is built without these steps.
 
 The targets of the tree are listed below, at SS unless stated.
 
