@@ -168,3 +168,28 @@ session agree on (both read -13.7 ps in run 12a).
 The worst setup path at SS and the worst hold path at FF of run 12b's
 sign-off are in runs/12_narrow_worst_paths.txt (excerpts of its timing
 reports).
+
+Global route with the new order (run 13a)
+-----------------------------------------
+
+Commit c2e4a6e moves the clock-slew buffers and the port balance of
+flow/grt_post.tcl ahead of a hold repair that now always runs. ldec_narrow's
+global route was run again from run 11's tree with it (87.8 min, overflow
+0). grt_post.tcl printed::
+
+    grt_post before: 20 slew, 0 capacitance violations; setup WNS -107.6 ps; hold WNS -61.6 ps
+    grt_post repair_design round 1: 4 slew, 0 capacitance violations; setup WNS -115.8 ps; hold WNS -61.6 ps
+    grt_post: clock slew round 0, 4 clock pins over 300 ps   (a BUFx12 each; round 1: none)
+    grt_post: port round 1, mean 682.1 ps, worst port register -24.6 ps
+    grt_post: 5 port branch edits
+    grt_post port balance and hold repair: 0 slew, 0 capacitance violations; setup WNS -115.8 ps; hold WNS +14.9 ps
+    grt_post: 0 scan-in hold buffers
+    grt_post after: 0 slew, 0 capacitance violations; setup WNS -115.8 ps; hold WNS +14.9 ps
+
+Hold now ends at +14.9 ps against the step's 15 ps margin (run 11a: -9.0 ps
+after the clock-slew buffers), with no slew miss and the port registers
+within 24.6 ps of the mean on the global routes. Setup reads -115.8 ps on the
+global routes (run 11a: -101.6 ps), again on clock-gate enables that the
+step's timing repair does not count; run 12 took -147.7 ps extracted to
++2.0 ps in the ECO. This database has not been routed in detail; that, the
+ECO and the sign-off are the next run.

@@ -40,6 +40,7 @@ run  level          commit       stage reached         WNS      TNS       hold  
 11b  ldec_narrow    e3baac5      detailed route, stop  \-       \-        \-      \-       4      \-       11_narrow_tree_and_global_route.rst
 12a  ldec_narrow    (see record) GDS, ECO, sign-off    -13.7    -13.7     -13.6   0        0      13,076   12_narrow_route_and_resize.rst
 12b  ldec_narrow    3a4956c      GDS, ECO, sign-off    +2.0     0         -13.6   0        0      13,076   12_narrow_route_and_resize.rst
+13a  ldec_narrow    c2e4a6e      global route          -115.8   \-        +14.9   0        \-     \-       12_narrow_route_and_resize.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -86,3 +87,6 @@ and finished it with the ECO stages; their timing and area are sign-off's own (s
 signoff/ldec_narrow.toml`, SIGNOFF FAIL: slack failed, rtl open). Run 12a's ECO used a first form of the setup plan
 of flow/eco_resize.tcl that was not committed (one pass, which kept its first size in the session); run 12b used
 commit 3a4956c and was recorded (--record). runs/ldec_narrow_routed.png is run 12b's.
+
+Run 13a's figures are flow/grt_post.tcl's closing line at the end of global route, as for run 11a, with the order of
+commit c2e4a6e; it was not routed in detail.

@@ -104,7 +104,10 @@ clock. The routed block's ECO only swaps threshold voltages and resizes cells in
 chains of RVT hold buffers, so the fix is the order of flow/grt_post.tcl (clock-slew buffers and port balance before
 the hold repair), which means another global route (about 83 min) and detailed route (about 2 h 35 min). Setup at
 SS holds by 2.0 ps: the ECO's threshold-voltage swaps took the extracted -147.7 ps to -13.7 ps, and larger drives
-where the routed wires allow them (flow/eco_resize.tcl, new in run 12) took it to +2.0 ps.
+where the routed wires allow them (flow/eco_resize.tcl, new in run 12) took it to +2.0 ps. Commit c2e4a6e makes that
+change of order; its global route of ldec_narrow (run 13a) ended with hold at +14.9 ps, no slew miss and the port
+registers within 24.6 ps of the mean, and setup at -115.8 ps on clock-gate enables for the ECO; it has not been routed
+in detail, so the table above is run 12b's.
 
 A known miss of the testbench stays in: with one of two entries taken, the frozen RTL holds fe_word_ready and
 fe_desc_ready low for a cycle while the slot has room (scripts/check_ready_rule.sh, which CI requires to fail until
