@@ -20,7 +20,8 @@ NUM_CORES   := 12
 # duty-cycle variants.
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx*DC* DFFHQx4*
 
-ORFS         = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS runs its steps one at a time (-j1), also under make -j.
+ORFS         = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
                NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 RESULTS      = $(WORK_HOME)/results/asap7/$(1)/base
@@ -131,6 +132,11 @@ $(NARROW)/5_1_grt.odb: GRT_POST = POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_post.
 
 %/5_3_fillcell.odb: %/5_1_grt.odb
 	$(ORFS) LEVEL=$(call level,$*) do-5_2_route do-5_3_fillcell
+
+# Each detailed route takes about 40 GB, so the two never run side by side:
+# under make -j, ldec_narrow's waits for ldec's (order-only), while its own
+# placement, tree and global route may run beside ldec's detailed route.
+$(NARROW)/5_3_fillcell.odb: | $(LDEC)/5_3_fillcell.odb
 
 # Timing ECO on the routed database: setup at SS, clock-pin slew at TT (57 ps,
 # 5% inside the limit), then hold at FF, each in a session of its own with
@@ -304,10 +310,15 @@ scan-shift-fault: $(LDEC)/6_final.odb
 SIGNOFF_ARGS ?=
 CHECKS      := $(BUILD)/checks
 
-# make signoff signs off ldec and then ldec_narrow; each half runs to its
-# end whatever the other gave, and the target fails if either failed.
+# make signoff builds both revisions to GDS side by side (make -j2, the
+# detailed routes one after the other), then signs off ldec and then
+# ldec_narrow; each half runs to its end whatever the other gave, and the
+# target fails if either failed. From an empty build folder it takes about
+# six and a half hours on 15 cores; a make signoff that stops midway goes on
+# from the last database it wrote.
 signoff:
 	status=0; \
+	$(MAKE) --no-print-directory -j2 $(LDEC)/6_final.gds $(NARROW)/6_final.gds || status=1; \
 	$(MAKE) --no-print-directory signoff-ldec || status=1; \
 	$(MAKE) --no-print-directory signoff-narrow || status=1; \
 	echo "make signoff (both revisions): status $$status"; \
