@@ -163,6 +163,15 @@ ECO_RESIZE   = ECO_ARGS="-in $(2) -spef $(4) -plan $(basename $(3)).plan $(if $(
                >> $(WORK_HOME)/logs/asap7/$(1)/base/$(basename $(notdir $(3))).log 2>&1 \
                || { tail -20 $(WORK_HOME)/logs/asap7/$(1)/base/$(basename $(notdir $(3))).log; exit 1; }
 
+# Useful skew for what the resizes left (flow/eco.tcl -skew 1): a slower
+# threshold voltage on the capture register's clock leaf buffer.
+ECO_SKEW     = ECO_ARGS="-in $(2) -out $(3) -corner slow -margin 10 -skew 1" LEVEL_SDC=$(CURDIR)/constraints/func.sdc \
+               DONT_USE_CELLS='$(DONT_USE)' openroad -no_splash -no_init -exit -threads $(NUM_CORES) flow/eco.tcl \
+               > $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_skew.log 2>&1 \
+               && openroad -python -no_splash flow/eco_apply.py $(2) $(basename $(3)).swaps $(3) \
+               >> $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_skew.log 2>&1 \
+               || { tail -20 $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_skew.log; exit 1; }
+
 %/5_route.odb: %/5_3_fillcell.odb $(call STAMP,eco)
 	$(call ECO,$(call level,$*),$*/5_3_fillcell.odb,$*/5_4_eco_slow.odb,slow,10)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_slow.log | grep -v '^eco swap'
@@ -170,7 +179,9 @@ ECO_RESIZE   = ECO_ARGS="-in $(2) -spef $(4) -plan $(basename $(3)).plan $(if $(
 	grep '^eco resize\( setup\|:.*planned cells\)' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_resize1.log
 	$(call ECO_RESIZE,$(call level,$*),$*/5_4_eco_resize1.odb,$*/5_4_eco_resize.odb,$*/5_4_eco_slow.spef,$*/5_4_eco_resize1.unfit)
 	grep '^eco resize\( setup\|:.*planned cells\)' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_resize.log
-	$(call ECO,$(call level,$*),$*/5_4_eco_resize.odb,$*/5_4_eco_typical.odb,typical,57)
+	$(call ECO_SKEW,$(call level,$*),$*/5_4_eco_resize.odb,$*/5_4_eco_skew.odb)
+	grep '^eco \(skew\|before\|after\)' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_skew.log
+	$(call ECO,$(call level,$*),$*/5_4_eco_skew.odb,$*/5_4_eco_typical.odb,typical,57)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_typical.log | grep -v '^eco swap'
 	$(call ECO,$(call level,$*),$*/5_4_eco_typical.odb,$*/5_4_eco_fast.odb,fast,5)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_fast.log | grep -v '^eco swap'

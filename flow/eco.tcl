@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # openroad takes no script arguments, so they come in the environment:
-#   ECO_ARGS="-in 5_3_fillcell.odb -out 5_4_eco.odb -corner slow|typical|fast -margin PS"
+#   ECO_ARGS="-in 5_3_fillcell.odb -out 5_4_eco.odb -corner slow|typical|fast -margin PS [-skew 1]"
 # It writes 5_4_eco.swaps and 5_4_eco.spef; flow/eco_apply.py writes 5_4_eco.odb.
 #
 # The routed wires are extracted with the platform's rules and timed with the
@@ -15,6 +15,9 @@
 #       changes; only the GDS is written again.
 # typical: the driver of each clock pin whose slew passes the margin (in ps,
 #       inside the 60 ps limit at TT) is swapped to a faster threshold voltage.
+# slow with -skew 1: useful skew for the setup misses that swaps and resizes
+#       left, by a slower threshold voltage on the capture register's clock
+#       leaf buffer (below).
 # fast: hold misses are repaired the same way, towards slower cells.
 # A miss that swaps cannot mend stays for sign-off to report.
 
@@ -103,7 +106,117 @@ proc ends_under {side margin} {
 
 report_state "before"
 
-if {$corner eq "slow"} {
+# Useful skew: a register that still misses setup after the swaps and the
+# resizes is clocked later by its leaf buffer's next slower threshold voltage
+# (SLVT to LVT, LVT to RVT), which keeps the footprint and the wires. Run 13b
+# of ldec_narrow left u_turn.c2_b_tree[4] at -3.1 ps on the C2 path; its leaf
+# buffer clkbuf_leaf_85_clk_regs (BUFx12 LVT) in RVT arrives 10.7 ps later at
+# SS (4.2 ps at FF), the leaf's pin slew at TT goes from 17.4 to 19.3 ps, and
+# the worst launch from its sinks falls from 220.0 to 208.3 ps. A swap is kept
+# only if the endpoint gains, the worst slack does not fall, every register on
+# the leaf keeps the margin as a launch point and 20 ps of hold at this corner
+# on its data inputs (the fast session then judges hold at FF), and no
+# register on the leaf has a port on its D or Q net or is a clock gate, so
+# that the port-register budget and the gated branches stay as built.
+proc leaf_state {net} {
+    set launch 1e9
+    set hold 1e9
+    set clean 1
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        set master [get_property $cell ref_name]
+        if {[regexp {^ICG} $master]} {
+            set clean 0
+        }
+        if {![regexp {^(SDF|DFF)} $master]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_full_name $pin] eq [get_full_name $load]} {
+                continue
+            }
+            if {[get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]] ne ""} {
+                set clean 0
+            }
+            if {[get_property $pin direction] eq "output"} {
+                set slack [get_property $pin slack_max]
+                if {$slack ne "" && $slack < $launch} {
+                    set launch $slack
+                }
+            } else {
+                set slack [get_property $pin slack_min]
+                if {$slack ne "" && $slack < $hold} {
+                    set hold $slack
+                }
+            }
+        }
+    }
+    return [list $launch $hold $clean]
+}
+
+if {$corner eq "slow" && [dict exists $options -skew]} {
+    set slower [dict create SL L L R]
+    set skewed 0
+    set tried {}
+    foreach end [ends_under max 0.0] {
+        set name [get_full_name $end]
+        if {[catch {get_cells -of_objects $end} cell] || $cell eq ""
+            || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+            puts "eco skew: $name is not a register's data pin; left"
+            continue
+        }
+        set clock_pin ""
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                set clock_pin $pin
+            }
+        }
+        if {$clock_pin eq ""} {
+            puts "ECO FAIL skew: $name has no CLK pin"
+            exit 1
+        }
+        set clock_net [get_nets -of_objects $clock_pin]
+        set driver [get_pins -quiet -of_objects $clock_net -filter "direction==output"]
+        set buffer [get_cells -of_objects $driver]
+        set master [get_property $buffer ref_name]
+        if {[dict exists $tried [get_full_name $buffer]]} {
+            continue
+        }
+        dict set tried [get_full_name $buffer] 1
+        if {![regexp {^(BUF\w+_ASAP7_75t_)(SL|L)$} $master -> stem vt]
+            || [get_lib_cells -quiet */${stem}[dict get $slower $vt]] eq ""} {
+            puts "eco skew: $name clocked by [get_full_name $buffer] ($master), which has no slower twin; left"
+            continue
+        }
+        set target ${stem}[dict get $slower $vt]
+        set end_before [get_property $end slack_max]
+        set worst_before [slack_ps max]
+        lassign [leaf_state $clock_net] launch_before hold_before clean
+        if {!$clean} {
+            puts "eco skew: $name clocked by [get_full_name $buffer], whose leaf holds a port register or a clock gate; left"
+            continue
+        }
+        remember $buffer
+        replace_cell $buffer $target
+        set end_after [get_property $end slack_max]
+        set worst_after [slack_ps max]
+        lassign [leaf_state $clock_net] launch_after hold_after clean
+        set line [format "%s %s -> %s: %s %.1f -> %.1f ps, worst %.1f -> %.1f ps, leaf launch %.1f -> %.1f ps, leaf hold %.1f -> %.1f ps" \
+                      [get_full_name $buffer] $master $target $name $end_before $end_after $worst_before $worst_after \
+                      $launch_before $launch_after $hold_before $hold_after]
+        if {$end_after > $end_before && $worst_after >= $worst_before && $launch_after >= $margin && $hold_after >= 20.0} {
+            puts "eco skew swap: $line"
+            incr skewed
+        } else {
+            replace_cell $buffer $master
+            slack_ps max
+            puts "eco skew: refused $line"
+        }
+    }
+    puts "eco skew: $skewed clock leaf buffers swapped"
+    report_state "after"
+    report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+} elseif {$corner eq "slow"} {
     # Setup misses are mended by swapping a cell of the long path to a faster
     # threshold voltage (RVT to LVT, LVT to SLVT), on cells whose hold slack at
     # this corner exceeds 40 ps. repair_timing's own swap crashes on a routed
@@ -327,6 +440,94 @@ if {$corner eq "slow"} {
         }
     }
     puts "eco fast: $swapped cells swapped"
+
+    # Useful skew for the hold misses left: the launch register's clock leaf
+    # buffer gets its next slower threshold voltage, so that the short path
+    # starts later. Run 13b of ldec_narrow left -2.4 ps at FF on
+    # g_stream[2].g_copy[0]'s addr_in[6], from u_table_write.g_pair[1].row[6]
+    # through RVT hold buffers that cannot be slowed; its leaf buffer in RVT
+    # starts it 2.7 ps later at FF and costs the leaf's launches 9.3 ps at SS.
+    # A swap is kept if the endpoint gains, the worst hold slack does not
+    # fall, the leaf's registers keep the margin of hold on their data inputs
+    # (or lose none), and each of them keeps 400 ps of setup at FF as a launch
+    # point: on that addr_in[6] the slow corner's data path was 1.48 times the
+    # fast one's, so 400 ps at FF stands for about 80 ps at SS, against a shift
+    # of about 10 ps there. Leaves with a port register or a clock gate are
+    # left, as for setup.
+    # The paths' pins are taken by name before any swap, since a replacement
+    # frees the paths that find_timing_paths returned (a crash otherwise).
+    set skewed 0
+    set tried {}
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000000 -endpoint_path_count 1] {
+        lappend misses [list [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+    }
+    foreach miss $misses {
+        lassign $miss name start_name
+        set end [get_pins -quiet $name]
+        if {$end eq ""} {
+            set end [get_ports -quiet $name]
+        }
+        set start [get_pins -quiet $start_name]
+        if {$end eq ""} {
+            puts "ECO FAIL hold skew: cannot find the endpoint $name"
+            exit 1
+        }
+        if {$start eq "" || [catch {get_cells -of_objects $start} cell] || $cell eq ""
+            || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+            puts "eco hold skew: $name starts at $start_name, not a register; left"
+            continue
+        }
+        set clock_pin ""
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                set clock_pin $pin
+            }
+        }
+        if {$clock_pin eq ""} {
+            puts "ECO FAIL hold skew: [get_full_name $cell] has no CLK pin"
+            exit 1
+        }
+        set clock_net [get_nets -of_objects $clock_pin]
+        set buffer [get_cells -of_objects [get_pins -quiet -of_objects $clock_net -filter "direction==output"]]
+        set master [get_property $buffer ref_name]
+        if {[dict exists $tried [get_full_name $buffer]]} {
+            continue
+        }
+        dict set tried [get_full_name $buffer] 1
+        set slower [dict create SL L L R]
+        if {![regexp {^(BUF\w+_ASAP7_75t_)(SL|L)$} $master -> stem vt]
+            || [get_lib_cells -quiet */${stem}[dict get $slower $vt]] eq ""} {
+            puts "eco hold skew: $name launched on [get_full_name $buffer] ($master), which has no slower twin; left"
+            continue
+        }
+        set target ${stem}[dict get $slower $vt]
+        set end_before [get_property $end slack_min]
+        set worst_before [slack_ps min]
+        lassign [leaf_state $clock_net] launch_before hold_before clean
+        if {!$clean} {
+            puts "eco hold skew: $name launched on [get_full_name $buffer], whose leaf holds a port register or a clock gate; left"
+            continue
+        }
+        remember $buffer
+        replace_cell $buffer $target
+        set end_after [get_property $end slack_min]
+        set worst_after [slack_ps min]
+        lassign [leaf_state $clock_net] launch_after hold_after clean
+        set line [format "%s %s -> %s: %s %.1f -> %.1f ps, worst %.1f -> %.1f ps, leaf launch setup %.1f -> %.1f ps, leaf hold %.1f -> %.1f ps" \
+                      [get_full_name $buffer] $master $target $name $end_before $end_after $worst_before $worst_after \
+                      $launch_before $launch_after $hold_before $hold_after]
+        if {$end_after > $end_before && $worst_after >= $worst_before && $launch_after >= 400.0
+            && ($hold_after >= $margin || $hold_after >= $hold_before)} {
+            puts "eco hold skew swap: $line"
+            incr skewed
+        } else {
+            replace_cell $buffer $master
+            slack_ps min
+            puts "eco hold skew: refused $line"
+        }
+    }
+    puts "eco hold skew: $skewed clock leaf buffers swapped"
     report_state "after"
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 }
