@@ -87,9 +87,9 @@ east pin changes layer or coordinates, if a north pin changes layer or x, if
 the north order differs, if a pin is added or lost, or if any pin sits on
 the east edge. It was run on the final databases of both revisions inside
 make signoff-narrow (run 10: ldec's database of run 09, ldec_narrow's of
-run 10), and again in run 12b with make compare-pins PIN_STAGE=6_final
-(ldec's database of run 09, ldec_narrow's of run 12b). Every check passed
-both times for all 669 pins, the two supply pins included:
+run 10), and again in runs 12b and 13b with make compare-pins
+PIN_STAGE=6_final (ldec's database of run 09, ldec_narrow's of runs 12b and
+13b). Every check passed each time for all 669 pins, the two supply pins included:
 the same 669 pins, 138 south and 131 west pins with the same layer and
 coordinates, 398 north pins with the same layer, x and order, 99 supply
 shapes with the same layer and x, and no pin on the east edge. make compare-pins-fault shows that a list with one south pin
@@ -117,7 +117,7 @@ listed below.
 revision     VDD points     VSS points     IR drop
 ============ ============== ============== ==================================
 ldec         34 (2 rows)    32 (2 rows)    2.67% VDD, 2.63% VSS in run 09
-ldec_narrow  34 (2 rows)    32 (2 rows)    2.54% VDD, 2.74% VSS in run 12b;
+ldec_narrow  34 (2 rows)    32 (2 rows)    2.54% VDD, 2.74% VSS in run 13b;
                                            run 10: VSS 4.50% with the first
                                            row only, 3.009% with both
 ============ ============== ============== ==================================
@@ -127,7 +127,7 @@ of ldec_narrow's 98.82 um die, and the pads cover its top 6.8 um, so that
 row feeds the VSS straps at their north ends (y = 96.669 um). In run 10
 ldec_narrow's VSS drop missed the 3% limit by 0.009 points at the delay
 buffers of its field clock branches (x = 262 um); run 11's tree stands them
-4 um apart, and run 12b's sign-off read 2.74% there. The IR drop limit of 3% per rail is
+4 um apart, and the sign-offs of runs 12b and 13b read 2.74% there. The IR drop limit of 3% per rail is
 the block's own share, from the bumps to the cells, and the chip budgets the
 drop above the bumps. Each SRAM is taken at 3 mW.
 
@@ -236,22 +236,23 @@ Checks of each view
 
 The table below gives what each view has been checked against. Run 09 wrote
 ldec's views (``make views`` inside ``make signoff-ldec``, commit 9056ac6),
-and its sign-off run covered the files named below. Run 12b wrote
+and its sign-off run covered the files named below. Run 13b wrote
 ldec_narrow's views (``make narrow-views``, run on its own with the other
-steps of ``make signoff-narrow``) from a database that fails sign-off on
-hold at FF (-13.6 ps on four SRAM address pins; README), so they serve
-integration trials, not a release.
+steps of ``make signoff-narrow``, flow of commit ed3e8fd) from a database
+whose sign-off passed every check but the rtl tool item (README). Neither
+revision's views come from a ``make signoff`` of a clean checkout yet, so
+they serve integration trials, not a release.
 
 ================= ================================= ===================== ======================
 view              checked against                   ldec                  ldec_narrow
 ================= ================================= ===================== ======================
-GDS               sign-off DRC and LVS              run 09, passed        run 12b, passed
+GDS               sign-off DRC and LVS              run 09, passed        run 13b, passed
 LEF abstract      nothing yet                       not checked           not checked
 Liberty SS and FF nothing yet                       not checked           not checked
-netlist           sign-off gatesim and equivalence  run 09, passed        run 12b, passed
+netlist           sign-off gatesim and equivalence  run 09, passed        run 13b, passed
 SPEF              nothing yet (sign-off extracts    not checked           not checked
                   its own parasitics)
-SDC               sign-off sdc, constrained and     run 09, passed        run 12b, passed
+SDC               sign-off sdc, constrained and     run 09, passed        run 13b, passed
                   exceptions
 pin list          compare_pins.py against ldec      final, passed         final, passed
 ================= ================================= ===================== ======================

@@ -198,6 +198,15 @@ the clock-pin buffers in after the hold repair, and one of them left four
 SRAM address pins 13.6 ps short of hold in run 12's sign-off. ldec, whose
 field has a wider strip, is built without these steps.
 
+After routing, the ECO (flow/eco.tcl) may give a register leaf's BUFx12 its
+next slower threshold voltage for useful skew, when swaps and in-place
+resizes leave a miss: at the capture register for setup, at the launch
+register for hold. The leaf's wires stay as routed, and a leaf that clocks a
+port register or feeds a clock gate is left alone, so the port-register
+budget below still holds. In run 13b this set three leaves of ldec_narrow in
+RVT (clkbuf_leaf_85_clk_regs, +10.7 ps at SS; two launch leaves of SRAM
+address paths, +2.7 and +1.9 ps of hold at FF); ldec has none.
+
 The targets of the tree are listed below, at SS unless stated.
 
 =============================== ================ ============================================

@@ -41,6 +41,8 @@ run  level          commit       stage reached         WNS      TNS       hold  
 12a  ldec_narrow    (see record) GDS, ECO, sign-off    -13.7    -13.7     -13.6   0        0      13,076   12_narrow_route_and_resize.rst
 12b  ldec_narrow    3a4956c      GDS, ECO, sign-off    +2.0     0         -13.6   0        0      13,076   12_narrow_route_and_resize.rst
 13a  ldec_narrow    c2e4a6e      global route          -115.8   \-        +14.9   0        \-     \-       12_narrow_route_and_resize.rst
+13b  ldec_narrow    ed3e8fd      GDS, ECO, sign-off    +6.4     0         +0.3    0        0      13,073   13_narrow_route_and_useful_skew.rst
+14   ldec           ed3e8fd      tree to GDS again     +11.7    0         +5.6    0        0      12,583   13_narrow_route_and_useful_skew.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -56,6 +58,12 @@ ended before all its checks had finished.
 Run 07c's timing is sign-off's own, on extracted parasitics, from the whole
 sign-off run of commit d81cfcb (SIGNOFF OPEN: clocks and rtl open). Its area
 is sign-off's cell area.
+
+Run 13b's timing and area are sign-off's own, from the whole sign-off of
+commit ed3e8fd (SIGNOFF OPEN: rtl open). Run 14 built ldec's tree, ECO stages,
+finish and GDS again with the flow of commit ed3e8fd, and a clean checkout
+built ldec through global route: every database is byte for byte run 09's, so
+its figures are run 09's sign-off.
 
 Run 07a used commit 3927366's flow/macros.tcl without its partial blockages
 (banks paired by copy only); 07b used the commit as it stands.

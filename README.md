@@ -13,7 +13,7 @@ The six facing macro pairs stand flush with the south edge at the east end.*
 
 ![ldec_narrow after routing](runs/ldec_narrow_routed.png)
 
-*ldec_narrow routed (run 12b, flow of commit 3a4956c), in the same colours: 98.82 um high against ldec's 108.27 um.*
+*ldec_narrow routed (run 13b, flow of commit ed3e8fd), in the same colours: 98.82 um high against ldec's 108.27 um.*
 
 ## Status
 
@@ -22,31 +22,34 @@ The six facing macro pairs stand flush with the south edge at the east end.*
 **ldec: SIGNOFF OPEN.** Run 09's whole sign-off, `make signoff-ldec SIGNOFF_ARGS=--record` (signoff 1.6d), passed 27
 checks (setup, hold, electrical, clocks, routing, drc, lvs, IR drop, power, gate-level simulation, mutants and the
 rest); only the rtl check is open, a tool item (below and in signoff/pending) for which the project's own
-register-by-register miter stands in and passed. The project's own checks in that run passed as well. Run 10 ran
-ldec's ECO stages again with the flow of commit 5bfc7c9 and got a bit-identical final database. The stages before
-them were built by the flow of commit 325d6d0 and not rebuilt since; the flow's changes after it
-(flow/clock_balance.tcl, the port-gate retapping and the order of steps in flow/cts_post.tcl, flow/grt_post.tcl) are
-written to act on ldec_narrow only, but no rebuild of ldec has shown that. The ECO stages of commit 3a4956c
-(flow/eco_resize.tcl's setup plan and second resize pass, which act on both revisions) have not run on ldec. The rtl
-check, run again alone in runs 10 and 11 and within ldec_narrow's sign-off in run 12, printed the same figures.
+register-by-register miter stands in and passed. The project's own checks in that run passed as well. Run 14
+(runs/13_narrow_route_and_useful_skew.rst) built ldec again with the flow of commit ed3e8fd: the tree, the ECO
+stages (with the setup plan of commit 3a4956c and the useful-skew steps of ed3e8fd, which found nothing to do on
+ldec), the finish and the GDS gave databases byte for byte run 09's, and a clean checkout built ldec through global
+route to byte-for-byte run 09's databases too. Run 09's figures are therefore those of the current flow. The rtl
+check, run again alone in runs 10, 11 and 13 and within ldec_narrow's sign-offs, printed the same figures.
 
-**ldec_narrow: SIGNOFF FAIL, on hold alone.** Run 12b (runs/12_narrow_route_and_resize.rst) routed run 11's tree
-and global route with no violation, ran the ECO stages of commit 3a4956c and signed it off (`signoff run
-signoff/ldec_narrow.toml --record`, signoff 1.6d): 27 checks passed, among them setup (+2.0 ps at SS) and slew, clock
-slew, port-register skew and IR drop, which run 10 had failed; hold at FF failed by 13.6 ps on four SRAM address
-pins, and rtl is open (the tool item of ldec). The project's own checks of `make signoff-narrow` passed on that
-database: the RTL miter, the scan shift of every chain, the floorplan check against ldec, the pin-list comparison
-and the views.
+**ldec_narrow: SIGNOFF OPEN, on the rtl tool item alone.** Run 13b (runs/13_narrow_route_and_useful_skew.rst)
+routed run 13a's global route (commit c2e4a6e's order of flow/grt_post.tcl) with no violation, ran the ECO stages of
+commit ed3e8fd and signed it off (`signoff run signoff/ldec_narrow.toml -j 12 --record`, signoff 1.6d): 28 checks
+passed, among them setup (+6.4 ps at SS) and hold (+0.3 ps at FF), which run 12b had failed (-13.6 ps); only the rtl
+check is open, the tool item of ldec. The project's own checks of `make signoff-narrow` passed on that database: the
+RTL miter, the scan shift of every chain, the floorplan check against ldec, the pin-list comparison and the views.
 
-Release 1.0 is not made: ldec_narrow fails sign-off, and no `make signoff` of both revisions from a clean checkout
-has run.
+Release 1.0 is not made: no `make signoff` of both revisions from a clean checkout has finished. One is under way in
+a clean checkout of commit a9bf368 with an empty build folder: it has built ldec and ldec_narrow through global route
+(databases equal to runs 09 and 13a, above) and was routing ldec in detail when these figures were written. From an
+empty folder the whole `make signoff` takes about six and a half hours on this machine (estimated from the stage
+times of runs 09, 13a and 13b); when it stops, make takes it up again from the last database it wrote.
+Both revisions keep the rtl check open, so `signoff run --release` cannot pass on either until that item is closed.
 
 **RTL freeze: commit 55dd8b4.** An RTL change after it names its reason (a report, a review finding or a failing
 test) in its commit. One failing test now gives such a reason: the input ready rule (below).
 
 The figures below are from run 09 of ldec: the database built by the flow of commit 325d6d0 through detailed routing
 and by commit 9056ac6 from the ECO stages on, signed off by `make signoff-ldec SIGNOFF_ARGS=--record` (runs/signoff.csv).
-Run 10 rebuilt its ECO stages with the flow of commit 5bfc7c9 and got the same database.
+Run 10 rebuilt its ECO stages with the flow of commit 5bfc7c9, and run 14 its tree, ECO stages, finish and GDS with the
+flow of commit ed3e8fd (and a clean checkout its stages through global route); each got the same databases.
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
@@ -71,48 +74,47 @@ size, the testbench, coverage and mutants, gate-level simulation of both netlist
 constraints for both modes with the proven write-data hold exception, scan stitching and the scan shift of every chain
 on the final netlist, the clock tree (insertion, port skew and clock-pin slew), routing with no violation, setup and
 hold at every corner, slew and capacitance, IR drop, drc and lvs on the final layout, the RTL miter, the hand-off
-views of ldec, and the pin-list comparison on both revisions' final databases (runs 10 and 12b).
+views of ldec, and the pin-list comparison on both revisions' final databases (runs 10, 12b and 13b).
 
-Open for ldec: the rtl check, a tool item (it pairs registers by names that its reading of the RTL and synthesis give
-differently; runs 09 and 10 printed 2,332 of 19,380 registers and 112 of 1,668 macro inputs; scripts/check_rtl_miter.sh,
-`make rtl-miter`, stands in). Detailed routing's first pass (28,242 violations) stays far from the closure plan's
+Open for ldec: the rtl check, a tool item (it pairs registers by name and leaves 210 to 214 registers of the RTL
+without a partner: words of unpacked arrays that the stock synthesis script names as bits of word 0, the copy-0 entry
+selects, and flip-flops with generated names; runs 09 and 10 printed 2,332 of 19,380 registers and 112 of 1,668 macro
+inputs; scripts/check_rtl_miter.sh, `make rtl-miter`, stands in). Renaming those registers to the RTL's indices in
+synthesis is the next attempt; it changes both revisions' netlists and layouts. Detailed routing's first pass (28,242 violations) stays far from the closure plan's
 5,000, although routing ended clean in 1 h 44 min. The BUFx5 that the ECO put on place12176's net leaves 2 ps of
 slew margin.
 
-ldec_narrow, run 12b (tree and global route of run 11 with the flow of commit e3baac5, detailed route, ECO stages
-of commit 3a4956c, `signoff run signoff/ldec_narrow.toml -j 12 --record`; the own checks run one by one with the
-commands of `make signoff-narrow`):
+ldec_narrow, run 13b (tree of run 11, global route of run 13a with the flow of commit c2e4a6e, detailed route, ECO
+stages of commit ed3e8fd, `signoff run signoff/ldec_narrow.toml -j 12 --record`; the own checks run one by one with
+the commands of `make signoff-narrow`):
 
 | target | requirement | measured | status | run | commit |
 |---|---|---|---|---|---|
-| setup at SS | slack at least 0 | +2.0 ps, u_turn.prev1[1][2] to u_turn.c2_b_tree[4] (the C2 path; macro paths are estimates) | passed | 12b | 3a4956c |
-| hold at FF | slack at least 0 | -13.6 ps on 4 addr_in pins of g_stream[2].g_copy[0] from u_table_write.g_pair[1] (-28.3 ps in all) | failed | 12b | 3a4956c |
-| slew at SS | at most 320 ps | 0 pins over; worst 307.5 ps (u_context_map.g_row[26].trees[68] SI) | passed | 12b | 3a4956c |
-| clock-pin slew at TT | at most 60 ps | 57.2 ps (u_context_map.g_row[51].trees[14]) | passed | 12b | 3a4956c |
-| port registers' clock arrival | within 53 ps of the mean | 27.5 ps at SS, 31.1 at TT, 33.5 at FF | passed | 12b | 3a4956c |
-| static IR drop | at most 3% per rail | VDD 2.54%, VSS 2.74% | passed | 12b | 3a4956c |
-| routing, drc, lvs | clean | router 0 violations (first pass 39,974; 2 h 35 min); routing, drc and lvs passed | passed | 12b | 3a4956c |
-| same netlist as ldec | frozen logic and pin order | frozen passed; own miter on the final netlist: 80,967 points equal | passed | 12b | 3a4956c |
-| pin lists | ldec's pins, north moved down | compare_pins.py on the final databases: the revision keeps ldec's pins | passed | 12b | 3a4956c |
-| die area goal | at most 53,060 um2 | 53,053 um2 | passed | 12b | 3a4956c |
-| power at TT | estimate | 95.3 mW (SRAM power from Liberty: an estimate) | \- | 12b | 3a4956c |
-| rtl check | pass | open, the same tool item as ldec's (signoff/pending) | open | 12b | 3a4956c |
+| setup at SS | slack at least 0 | +6.4 ps, u_turn.prev1[1][3] to u_turn.c2_b_tree[4] (the C2 path; macro paths are estimates) | passed | 13b | ed3e8fd |
+| hold at FF | slack at least 0 | +0.3 ps, u_table_write.g_pair[1].row[6] to g_stream[2].g_copy[0]'s addr_in[6] (an estimate: SRAM pin) | passed | 13b | ed3e8fd |
+| slew at SS | at most 320 ps | 0 pins over; worst 308.0 ps (u_context_map.g_row[26].trees[68] SI) | passed | 13b | ed3e8fd |
+| clock-pin slew at TT | at most 60 ps | 56.3 ps (u_context_map.g_row[51].trees[14]) | passed | 13b | ed3e8fd |
+| port registers' clock arrival | within 53 ps of the mean | 27.4 ps at SS, 30.6 at TT, 33.0 at FF | passed | 13b | ed3e8fd |
+| static IR drop | at most 3% per rail | VDD 2.54%, VSS 2.74% | passed | 13b | ed3e8fd |
+| routing, drc, lvs | clean | router 0 violations (first pass 39,426; 2 h 40 min); routing, drc and lvs passed | passed | 13b | ed3e8fd |
+| same netlist as ldec | frozen logic and pin order | frozen passed; own miter on the final netlist: 80,967 points equal | passed | 13b | ed3e8fd |
+| pin lists | ldec's pins, north moved down | compare_pins.py on the final databases: the revision keeps ldec's pins | passed | 13b | ed3e8fd |
+| die area goal | at most 53,060 um2 | 53,053 um2 | passed | 13b | ed3e8fd |
+| power at TT | estimate | 95.2 mW (SRAM power from Liberty: an estimate) | \- | 13b | ed3e8fd |
+| rtl check | pass | open, the same tool item as ldec's (signoff/pending) | open | 13b | ed3e8fd |
 
-The hold misses come from the global route of run 11: flow/grt_post.tcl gives clock pins over 300 ps a buffer after
-its hold repair, and one such buffer (on the branch of u_table_write.g_pair[1]'s clock gate) moved those registers'
-clock. The routed block's ECO only swaps threshold voltages and resizes cells in place, and the short paths are
-chains of RVT hold buffers, so the fix is the order of flow/grt_post.tcl (clock-slew buffers and port balance before
-the hold repair), which means another global route (about 83 min) and detailed route (about 2 h 35 min). Setup at
-SS holds by 2.0 ps: the ECO's threshold-voltage swaps took the extracted -147.7 ps to -13.7 ps, and larger drives
-where the routed wires allow them (flow/eco_resize.tcl, new in run 12) took it to +2.0 ps. Commit c2e4a6e makes that
-change of order; its global route of ldec_narrow (run 13a) ended with hold at +14.9 ps, no slew miss and the port
-registers within 24.6 ps of the mean, and setup at -115.8 ps on clock-gate enables for the ECO; it has not been routed
-in detail, so the table above is run 12b's.
+With c2e4a6e's order (clock-slew buffers and port balance before the hold repair) global route ended at +14.9 ps of
+hold, and extraction took about 17 ps of it on the SRAM address pins of g_stream[2].g_copy[0], whose capture clock is
+the block's longest. The ECO's swaps and in-place resizes took setup from -151.8 ps (extracted) to -3.1 ps and left
+hold at -2.4 ps, both on paths that no swap or fitting size could mend. Commit ed3e8fd adds useful skew to the ECO: a
+register leaf's clock buffer in its next slower threshold voltage (same footprint, same wires), later at the capture
+register for the setup miss (clkbuf_leaf_85_clk_regs, +10.7 ps at SS) and at the launch register for the hold misses
+(two leaves, +2.7 and +1.9 ps at FF), each kept only inside guards on the leaf's other paths. The margins are thin:
+6.4 ps of setup and 0.3 ps of hold, which any change of the layout may take.
 
 A known miss of the testbench stays in: with one of two entries taken, the frozen RTL holds fe_word_ready and
 fe_desc_ready low for a cycle while the slot has room (scripts/check_ready_rule.sh, which CI requires to fail until
-the RTL changes). Every open item of ldec stands in signoff/pending with its figure; ldec_narrow's failed items are
-not listed there, since they are failures to fix and not items that three attempts have missed.
+the RTL changes). Every open item of both revisions stands in signoff/pending with its figure.
 
 ## Tools
 
@@ -141,7 +143,7 @@ design, and the input ready rule (scripts/check_ready_rule.sh), which must still
 | `make compare-pins`, `make compare-pins-fault` | pin lists of both revisions compared (PIN_STAGE, default 6_final), and a bad list refused |
 | `make rtl-miter`, `make rtl-miter-fault` | synthesized and final netlists proved equal to the RTL register by register, and a netlist with one next state inverted refused |
 | `make scan-shift`, `make scan-shift-fault` | scan shift simulation of every chain, and the same with a cut chain |
-| `make signoff` | `make signoff-ldec`, then `make signoff-narrow`; each runs whatever the other gave, and the target fails if either failed |
+| `make signoff` | both revisions to GDS side by side (make -j2; the two detailed routes, about 40 GB each, one after the other), then `make signoff-ldec` and `make signoff-narrow`; each runs whatever the other gave, and the target fails if either failed |
 | `make signoff-ldec` | ldec from a clean checkout to GDS, then `signoff run`, the RTL miter, the views and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make signoff-narrow` | ldec_narrow to GDS, then `signoff run signoff/ldec_narrow.toml`, its views, its floorplan check against ldec, the comparison of the two final pin lists, the RTL miter and the scan shift of every chain on its final netlist |
 | `python3 model/gen_vectors.py` | regenerates tests/cases/ |
