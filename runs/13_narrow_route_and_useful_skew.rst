@@ -215,6 +215,9 @@ figures (``grt_post after: 0 slew, 0 capacitance violations; setup WNS
 -115.8 ps; hold WNS +14.9 ps``). Its 5_1_grt.odb is not byte for byte run
 13a's; an OpenDB comparison (scratch script) found the same 81,085 cells with
 the same masters, places and orientations and the same connections of all
-75,515 nets, and did not compare the global-route data. The clean checkout's
-detailed route of ldec was started at the end of this run; its build goes
-on as ``make signoff`` in that checkout.
+75,515 nets, and did not compare the global-route data. The clean checkout then routed ldec in detail (make of its
+5_3_fillcell.odb, 12 threads, 1 h 25 min, peak 40.4 GB; passes 28,242,
+3,611, 2,019, 39, 7, 7, 0, as in run 09): 5_2_route.odb and
+5_3_fillcell.odb are byte for byte run 09's. Its build goes on as ``make
+signoff`` in that checkout: ldec_narrow's detailed route, the ECO stages of
+both revisions, their finish and GDS, and both sign-offs are left.

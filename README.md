@@ -37,8 +37,9 @@ check is open, the tool item of ldec. The project's own checks of `make signoff-
 RTL miter, the scan shift of every chain, the floorplan check against ldec, the pin-list comparison and the views.
 
 Release 1.0 is not made: no `make signoff` of both revisions from a clean checkout has finished. One is under way in
-a clean checkout of commit a9bf368 with an empty build folder: it has built ldec and ldec_narrow through global route
-(databases equal to runs 09 and 13a, above) and was routing ldec in detail when these figures were written. From an
+a clean checkout of commit a9bf368 with an empty build folder: it has built ldec through detailed routing (1 h 25 min;
+every database byte for byte run 09's) and ldec_narrow through global route (the same cells, places and connections
+as run 13a's); ldec_narrow's detailed route, both ECO stages and both sign-offs are left. From an
 empty folder the whole `make signoff` takes about six and a half hours on this machine (estimated from the stage
 times of runs 09, 13a and 13b); when it stops, make takes it up again from the last database it wrote.
 Both revisions keep the rtl check open, so `signoff run --release` cannot pass on either until that item is closed.
