@@ -65,6 +65,7 @@ $(eval $(call STAMP_RULE,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balan
 $(eval $(call STAMP_RULE,grt,flow/grt_pre.tcl flow/grt_post.tcl))
 $(eval $(call STAMP_RULE,eco,flow/eco.tcl flow/eco_apply.py flow/eco_resize.tcl flow/eco_resize.py))
 $(eval $(call STAMP_RULE,gds,scripts/def_wire_ends.py))
+$(eval $(call STAMP_RULE,rename,flow/rename_registers.py flow/register_names.tsv))
 
 # ----------------------------------------------------------------------------
 # ldec
@@ -172,7 +173,7 @@ ECO_SKEW     = ECO_ARGS="-in $(2) -out $(3) -corner slow -margin 10 -skew 1" LEV
                >> $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_skew.log 2>&1 \
                || { tail -20 $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_skew.log; exit 1; }
 
-%/5_route.odb: %/5_3_fillcell.odb $(call STAMP,eco)
+%/5_4_eco_fast.odb: %/5_3_fillcell.odb $(call STAMP,eco)
 	$(call ECO,$(call level,$*),$*/5_3_fillcell.odb,$*/5_4_eco_slow.odb,slow,10)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_slow.log | grep -v '^eco swap'
 	$(call ECO_RESIZE,$(call level,$*),$*/5_4_eco_slow.odb,$*/5_4_eco_resize1.odb,$*/5_4_eco_slow.spef,)
@@ -185,7 +186,17 @@ ECO_SKEW     = ECO_ARGS="-in $(2) -out $(3) -corner slow -margin 10 -skew 1" LEV
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_typical.log | grep -v '^eco swap'
 	$(call ECO,$(call level,$*),$*/5_4_eco_typical.odb,$*/5_4_eco_fast.odb,fast,5)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_fast.log | grep -v '^eco swap'
-	cp $*/5_4_eco_fast.odb $@
+
+# The registers that synthesis named otherwise (words of an RTL array joined
+# into one wide word, generated names) take the RTL's names, so that the
+# netlist's registers and the RTL's pair by name in the rtl check. Only names
+# change (flow/rename_registers.py); flow/register_names.tsv is written by
+# scripts/register_names.sh from the synthesized netlist.
+%/5_route.odb: %/5_4_eco_fast.odb $(call STAMP,rename)
+	openroad -python -no_splash flow/rename_registers.py $< flow/register_names.tsv $@ \
+	    > $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_5_rename.log 2>&1 \
+	    || { tail -5 $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_5_rename.log; exit 1; }
+	tail -1 $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_5_rename.log
 	$(ORFS) LEVEL=$(call level,$*) do-5_route.sdc
 
 %/6_final.odb: %/5_route.odb
@@ -297,7 +308,7 @@ clock-report: $(LDEC)/6_final.odb
 # ----------------------------------------------------------------------------
 
 SCAN_CHAINS := $(BUILD)/flow/scan_chains.txt
-SCAN_SHIFT   = python3 scripts/scan_shift.py --netlist $(LDEC)/6_final.v --chains $(SCAN_CHAINS) --jobs 4
+SCAN_SHIFT   = python3 scripts/scan_shift.py --netlist $(LDEC)/6_final.v --chains $(SCAN_CHAINS) --names flow/register_names.tsv --jobs 4
 
 scan-shift: $(LDEC)/6_final.odb
 	$(SCAN_SHIFT) --out $(BUILD)/checks/scan_shift
@@ -370,7 +381,7 @@ signoff-narrow: $(NARROW)/6_final.gds $(LDEC)/6_final.gds
 	bash scripts/check_rtl_miter.sh $(NARROW)/6_final.v $(CHECKS)/rtl_miter_narrow_final \
 	    > $(CHECKS)/rtl_miter_narrow.log 2>&1 || { status=1; echo "rtl miter (ldec_narrow) FAIL"; }; \
 	grep -E '^RTL MITER' $(CHECKS)/rtl_miter_narrow.log; \
-	python3 scripts/scan_shift.py --netlist $(NARROW)/6_final.v --chains $(SCAN_CHAINS) --jobs 4 \
+	python3 scripts/scan_shift.py --netlist $(NARROW)/6_final.v --chains $(SCAN_CHAINS) --names flow/register_names.tsv --jobs 4 \
 	    --out $(CHECKS)/scan_shift_narrow || status=1; \
 	tail -40 $(CHECKS)/signoff_narrow.log; \
 	echo "make signoff-narrow: status $$status"; \

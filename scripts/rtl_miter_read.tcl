@@ -63,8 +63,16 @@ fsm
 # Memories are treated as synthesis treats them: registers next to a read
 # port merge into it, and a memory whose ports all cover every word becomes
 # one wide word. The map then gives one register per word.
-memory -nomap
-memory_map
+# With MITER_RTL_WORDS=1 each word keeps its own registers and the RTL's two
+# indices (remaining[3][18]), as a plain memory_map names them; the pairing
+# then gives the RTL's name of each netlist register (scripts/register_names.sh).
+if { [info exists ::env(MITER_RTL_WORDS)] && $::env(MITER_RTL_WORDS) eq "1" } {
+  memory_collect
+  memory_map
+} else {
+  memory -nomap
+  memory_map
+}
 
 # Undefined write data of the word muxes takes the held value, which an X of
 # the RTL allows.

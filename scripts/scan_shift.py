@@ -37,6 +37,36 @@ def read_chains(path):
     return chains
 
 
+# Registers that the flow renamed to the RTL's names (flow/register_names.tsv:
+# synthesis name without cell suffix, tab, RTL name) are found under the new
+# name; the chain file keeps the names of the placement that wrote it.
+def rename_chains(chains, path):
+    renames = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 2 or not all(fields):
+            fail(f"{path} line {number} unreadable: {line}")
+        renames[fields[0]] = fields[1]
+    if not renames:
+        fail(f"{path} holds no register")
+    renamed = 0
+    result = []
+    for chain in chains:
+        result.append([])
+        for instance in chain:
+            plain = instance.replace("\\", "")
+            match = re.search(r"\$_[A-Z0-9_]+_$", plain)
+            base = plain[: match.start()] if match else plain
+            if base in renames:
+                instance = renames[base] + (match.group(0) if match else "")
+                renamed += 1
+            result[-1].append(instance)
+    print(f"chains: {renamed} registers under the RTL's names")
+    return result
+
+
 # Cut one link: the named flop's SI is tied low in a copy of the netlist.
 def break_link(netlist, instance, out):
     name = "\\" + instance.replace("\\", "") + " "
@@ -58,6 +88,7 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--break-chain", type=int, help="cut this chain in the middle")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--names", type=Path, help="registers renamed after the chains were written")
     args = parser.parse_args()
 
     for tool in ("yosys", "verilator"):
@@ -72,6 +103,10 @@ def main():
         if not path.is_file():
             fail(f"{path} is missing")
     chains = read_chains(args.chains)
+    if args.names is not None:
+        if not args.names.is_file():
+            fail(f"{args.names} is missing")
+        chains = rename_chains(chains, args.names)
     args.out.mkdir(parents=True, exist_ok=True)
 
     # Cell models from the typical Liberty files, which give each cell's
