@@ -391,8 +391,10 @@ signoff-narrow: $(NARROW)/6_final.gds $(LDEC)/6_final.gds
 # Netlist against the RTL
 # ----------------------------------------------------------------------------
 
-# Stands in for the sign-off rtl check, which pairs registers by name and
-# names the slot arrays of u_turn differently in its two readings.
+# The project's own register-by-register proof, beside the sign-off rtl
+# check: it pairs registers by name rules and by function, so it proves the
+# synthesized netlist (synthesis names) and the final one (the RTL's names,
+# flow/rename_registers.py) alike.
 rtl-miter: $(LDEC)/6_final.gds
 	mkdir -p $(CHECKS)
 	bash scripts/check_rtl_miter.sh $(LDEC)/1_2_yosys.v $(CHECKS)/rtl_miter_synth

@@ -89,7 +89,8 @@ the east edge. It was run on the final databases of both revisions inside
 make signoff-narrow (run 10: ldec's database of run 09, ldec_narrow's of
 run 10), and again in runs 12b and 13b with make compare-pins
 PIN_STAGE=6_final (ldec's database of run 09, ldec_narrow's of runs 12b and
-13b). Every check passed each time for all 669 pins, the two supply pins included:
+13b), and inside make signoff-narrow of the release build (run 15, commit
+368dc24). Every check passed each time for all 669 pins, the two supply pins included:
 the same 669 pins, 138 south and 131 west pins with the same layer and
 coordinates, 398 north pins with the same layer, x and order, 99 supply
 shapes with the same layer and x, and no pin on the east edge. make compare-pins-fault shows that a list with one south pin
@@ -234,25 +235,24 @@ this has not been checked on a written model.
 Checks of each view
 -------------------
 
-The table below gives what each view has been checked against. Run 09 wrote
-ldec's views (``make views`` inside ``make signoff-ldec``, commit 9056ac6),
-and its sign-off run covered the files named below. Run 13b wrote
-ldec_narrow's views (``make narrow-views``, run on its own with the other
-steps of ``make signoff-narrow``, flow of commit ed3e8fd) from a database
-whose sign-off passed every check but the rtl tool item (README). Neither
-revision's views come from a ``make signoff`` of a clean checkout yet, so
-they serve integration trials, not a release.
+The table below gives what each view has been checked against. Run 15 wrote
+the views of both revisions from the release build of commit 368dc24 (a
+clean checkout; ``make views`` inside ``make signoff-ldec`` and ``make
+narrow-views`` inside ``make signoff-narrow``), and the sign-off runs of
+that build covered the files named below. In the netlists every register
+carries its RTL register's name (the specification, register names); four
+registers keep generated names (_89078_ to _89081_).
 
 ================= ================================= ===================== ======================
 view              checked against                   ldec                  ldec_narrow
 ================= ================================= ===================== ======================
-GDS               sign-off DRC and LVS              run 09, passed        run 13b, passed
+GDS               sign-off DRC and LVS              run 15, passed        run 15, passed
 LEF abstract      nothing yet                       not checked           not checked
 Liberty SS and FF nothing yet                       not checked           not checked
-netlist           sign-off gatesim and equivalence  run 09, passed        run 13b, passed
+netlist           sign-off gatesim, equiv and rtl   run 15, passed        run 15, passed
 SPEF              nothing yet (sign-off extracts    not checked           not checked
                   its own parasitics)
-SDC               sign-off sdc, constrained and     run 09, passed        run 13b, passed
+SDC               sign-off sdc, constrained and     run 15, passed        run 15, passed
                   exceptions
 pin list          compare_pins.py against ldec      final, passed         final, passed
 ================= ================================= ===================== ======================

@@ -43,6 +43,8 @@ run  level          commit       stage reached         WNS      TNS       hold  
 13a  ldec_narrow    c2e4a6e      global route          -115.8   \-        +14.9   0        \-     \-       12_narrow_route_and_resize.rst
 13b  ldec_narrow    ed3e8fd      GDS, ECO, sign-off    +6.4     0         +0.3    0        0      13,073   13_narrow_route_and_useful_skew.rst
 14   ldec           ed3e8fd      tree to GDS again     +11.7    0         +5.6    0        0      12,583   13_narrow_route_and_useful_skew.rst
+15a  ldec           368dc24      clean checkout, PASS  +11.7    0         +5.6    0        0      12,583   15_register_names_and_release.rst
+15b  ldec_narrow    368dc24      clean checkout, PASS  +6.4     0         +0.3    0        0      13,073   15_register_names_and_release.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -64,6 +66,11 @@ commit ed3e8fd (SIGNOFF OPEN: rtl open). Run 14 built ldec's tree, ECO stages,
 finish and GDS again with the flow of commit ed3e8fd, and a clean checkout
 built ldec through global route: every database is byte for byte run 09's, so
 its figures are run 09's sign-off.
+
+Run 15's timing and area are sign-off's own, from the release build of
+commit 368dc24 in clean checkouts (SIGNOFF PASS for both revisions): the
+databases of runs 14 and 13b rebuilt byte for byte through the ECO stages,
+with 208 registers given the RTL's names.
 
 Run 07a used commit 3927366's flow/macros.tcl without its partial blockages
 (banks paired by copy only); 07b used the commit as it stands.

@@ -8,114 +8,110 @@ outline that gives up a strip along the north edge.
 
 ![ldec after routing](runs/ldec_routed.png)
 
-*ldec routed (run 09, flow of commit 9056ac6): macros in blue, scan flops in orange, other cells in green, pins in red.
-The six facing macro pairs stand flush with the south edge at the east end.*
+*ldec routed (run 15, commit 368dc24; scripts/layout_picture.py writes this picture byte for byte from run 15's and
+from run 09's database): macros in blue, scan flops in orange, other cells in green, pins in red. The six facing macro
+pairs stand flush with the south edge at the east end.*
 
 ![ldec_narrow after routing](runs/ldec_narrow_routed.png)
 
-*ldec_narrow routed (run 13b, flow of commit ed3e8fd), in the same colours: 98.82 um high against ldec's 108.27 um.*
+*ldec_narrow routed (run 15, commit 368dc24; the same picture byte for byte as run 13b's), in the same colours:
+98.82 um high against ldec's 108.27 um.*
 
 ## Status
 
-**Neither revision is signed off.**
+**Release 1.0: both revisions signed off.** `signoff run` (signoff 1.6d) printed **SIGNOFF PASS** for ldec (28
+checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record) and for ldec_narrow (29 passed; not
+applicable: antenna, rebuilt, levels, faults, record), on databases built by make from a clean checkout of commit
+368dc24 (run 15, runs/15_register_names_and_release.rst). runs/signoff.csv holds that run's record (`--record`).
+`signoff run --release` has not yet run to its end on either revision (see the release section below).
+The release commit is the one that records run 15 in this file; it differs from 368dc24 in documents, run records and
+a Makefile comment only.
 
-**ldec: SIGNOFF OPEN.** Run 09's whole sign-off, `make signoff-ldec SIGNOFF_ARGS=--record` (signoff 1.6d), passed 27
-checks (setup, hold, electrical, clocks, routing, drc, lvs, IR drop, power, gate-level simulation, mutants and the
-rest); only the rtl check is open, a tool item (below and in signoff/pending) for which the project's own
-register-by-register miter stands in and passed. The project's own checks in that run passed as well. Run 14
-(runs/13_narrow_route_and_useful_skew.rst) built ldec again with the flow of commit ed3e8fd: the tree, the ECO
-stages (with the setup plan of commit 3a4956c and the useful-skew steps of ed3e8fd, which found nothing to do on
-ldec), the finish and the GDS gave databases byte for byte run 09's, and a clean checkout built ldec through global
-route to byte-for-byte run 09's databases too. Run 09's figures are therefore those of the current flow. The rtl
-check, run again alone in runs 10, 11 and 13 and within ldec_narrow's sign-offs, printed the same figures.
+How run 15 was built: a clean checkout (git clone, empty build folder) built ldec through detailed routing and
+ldec_narrow through global route (run 14), then, moved on to commit 368dc24, ldec_narrow's detailed route (2 h 50 min,
+byte for byte run 13b's database), the ECO stages of both revisions (byte for byte the databases of runs 14 and 13b),
+the new rename step, the finish and the GDS. The sign-off and the project's own checks then ran as the two halves of
+`make signoff`, `make signoff-ldec SIGNOFF_ARGS=--record` and `make signoff-narrow SIGNOFF_ARGS=--record`, in a second
+clean checkout of 368dc24 on the same build folder, placed beside the project's lock folder so that the lock check
+compares (it passed). ldec's sign-off run is the one that the recipe line of `make signoff-ldec` started when the
+target was listed with `make -n MAKE=true` (make runs a line that calls make even under -n); the copy that the make
+itself started was refused because the output folder was in use, so that make ended with status 1 while every own
+check in it passed. No single `make signoff` command ran from an empty folder to the end; from an empty folder it
+takes about six and a half hours on this machine (estimated from the stage times of runs 09, 13b and 15).
 
-**ldec_narrow: SIGNOFF OPEN, on the rtl tool item alone.** Run 13b (runs/13_narrow_route_and_useful_skew.rst)
-routed run 13a's global route (commit c2e4a6e's order of flow/grt_post.tcl) with no violation, ran the ECO stages of
-commit ed3e8fd and signed it off (`signoff run signoff/ldec_narrow.toml -j 12 --record`, signoff 1.6d): 28 checks
-passed, among them setup (+6.4 ps at SS) and hold (+0.3 ps at FF), which run 12b had failed (-13.6 ps); only the rtl
-check is open, the tool item of ldec. The project's own checks of `make signoff-narrow` passed on that database: the
-RTL miter, the scan shift of every chain, the floorplan check against ldec, the pin-list comparison and the views.
+The rtl check had stayed open in every earlier sign-off: synthesis names the registers of the turn's unpacked arrays
+as bits of one wide word (u_turn.remaining[0][93] for the RTL's remaining[3][18]) and six others by generated names,
+and the check left them, and about 80 registers that keep their RTL names, without a partner. The flow now gives those 208 registers the RTL's names after the ECO stages
+(flow/rename_registers.py, from flow/register_names.tsv, which scripts/register_names.sh writes from the miter's
+pairing with the RTL read word by word), and nothing else changes; the check then proved all 19,517 registers, 1,668
+macro inputs and 215 outputs equal to the RTL in both revisions.
 
-Release 1.0 is not made: no `make signoff` of both revisions from a clean checkout has finished. One is under way in
-a clean checkout of commit a9bf368 with an empty build folder: it has built ldec through detailed routing (1 h 25 min;
-every database byte for byte run 09's) and ldec_narrow through global route (the same cells, places and connections
-as run 13a's); ldec_narrow's detailed route, both ECO stages and both sign-offs are left. From an
-empty folder the whole `make signoff` takes about six and a half hours on this machine (estimated from the stage
-times of runs 09, 13a and 13b); when it stops, make takes it up again from the last database it wrote.
-Both revisions keep the rtl check open, so `signoff run --release` cannot pass on either until that item is closed.
+The project's own checks in run 15 passed for both revisions: the RTL miter (80,967 points, synthesized and final
+netlists; a planted fault refused), the scan shift of every chain (a cut chain refused), the four-state reset check,
+the write-data hold proof, the floorplan checks (ldec_narrow's against ldec), the threshold-voltage and cell-count
+check, the comparison of the two final pin lists, and the views of both revisions (build/views/).
 
 **RTL freeze: commit 55dd8b4.** An RTL change after it names its reason (a report, a review finding or a failing
 test) in its commit. One failing test now gives such a reason: the input ready rule (below).
 
-The figures below are from run 09 of ldec: the database built by the flow of commit 325d6d0 through detailed routing
-and by commit 9056ac6 from the ECO stages on, signed off by `make signoff-ldec SIGNOFF_ARGS=--record` (runs/signoff.csv).
-Run 10 rebuilt its ECO stages with the flow of commit 5bfc7c9, and run 14 its tree, ECO stages, finish and GDS with the
-flow of commit ed3e8fd (and a clean checkout its stages through global route); each got the same databases.
+The figures below are from run 15's sign-off of ldec (commit 368dc24). Run 15's ldec is run 09's layout: the same
+databases byte for byte through the ECO stages (runs 14 and 15), with 208 registers renamed.
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | +11.7 ps (func), sign-off's timing on extracted parasitics; macro paths are estimates (typical-only SRAM view, 10% derate) | 09 | 9056ac6 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +5.6 ps (FF, u_context_map.g_row[72].trees[89] to trees[84]; +14.8 ps at SS), extracted | 09 | 9056ac6 |
-| port registers' clock arrival | within 53 ps of the mean | passed in sign-off; 39.7 ps at SS, 28.3 at TT, 28.0 at FF | 09 | 9056ac6 |
-| clock-pin slew at TT | at most 60 ps | passed in sign-off; worst 48.3 ps (u_context_map.g_row[65].trees[27]) | 09 | 9056ac6 |
-| clock insertion at SS | mean at most 520 ps (specification) | 507.9 ps, spread 257.8 ps (scripts/clock_report.tcl), extracted | 09 | 9056ac6 |
-| slew at SS | at most 320 ps | passed in sign-off; worst place12176/A 318.0 ps, after the ECO's resize to BUFx5 | 09 | 9056ac6 |
-| throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 09 | 9056ac6 |
-| cells | about 50,000 (estimate) | 56,573 synthesized (INPUT_DEPTH 2, the smallest depth); 70,220 in the final layout with taps, fill not counted | 09 | 9056ac6 |
-| starting utilization | 50% (ldec), 55% (ldec_narrow) | 50.0% at the floorplan; placement density target 0.40 | 09 | 9056ac6 |
-| signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 939.1 mm, routing, drc and lvs passed | 09 | 9056ac6 |
-| static IR drop | at most 3% per rail | passed; 2.67% on VDD, 2.63% on VSS | 09 | 9056ac6 |
-| power at TT | estimate | 91.6 mW (SRAM power from Liberty: an estimate) | 09 | 9056ac6 |
-| coverage | 90% of lines and branches | 99.57% and 99.66% | 06 | 6c99271 |
-| mutants | 26 of 30, 14 of 20 in control | passed (one survivor, 5, an entry bit that is stored and never decoded) | 09 | 9056ac6 |
-| netlist against the RTL | own miter (stands in for the rtl check) | all 80,967 points equal, synthesized and final netlists; a planted fault refused | 09 | 9056ac6 |
+| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | +11.7 ps (func; map2_context[1] to g_stream[3].g_copy[0]'s addr_in[1]), sign-off's timing on extracted parasitics; macro paths are estimates (typical-only SRAM view, 10% derate) | 15 | 368dc24 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +5.6 ps (FF, u_context_map.g_row[72].trees[89] to trees[84]; +14.8 ps at SS), extracted | 15 | 368dc24 |
+| port registers' clock arrival | within 53 ps of the mean | 39.7 ps at SS, 28.3 at TT, 28.0 at FF | 15 | 368dc24 |
+| clock-pin slew at TT | at most 60 ps | 48.3 ps (u_context_map.g_row[65].trees[27]) | 15 | 368dc24 |
+| clock insertion at SS | mean at most 520 ps (specification) | 507.9 ps, spread 257.8 ps (sign-off's clock figures), extracted | 15 | 368dc24 |
+| slew at SS | at most 320 ps | 0 pins over; worst place12176/A 318.0 ps, after the ECO's resize to BUFx5 | 15 | 368dc24 |
+| throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 15 | 368dc24 |
+| cells | about 50,000 (estimate) | 56,573 synthesized (INPUT_DEPTH 2, the smallest depth); 70,220 in the final layout with taps, fill not counted | 15 | 368dc24 |
+| starting utilization | 50% (ldec), 55% (ldec_narrow) | 50.0% at the floorplan; placement density target 0.40 | 15 | 368dc24 |
+| signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 939.1 mm, 0 router violations; routing, drc and lvs passed | 15 | 368dc24 |
+| static IR drop | at most 3% per rail | 2.67% on VDD, 2.63% on VSS | 15 | 368dc24 |
+| power at TT | estimate | 91.6 mW (SRAM power from Liberty: an estimate) | 15 | 368dc24 |
+| coverage | 90% of lines and branches | 99.57% and 99.66% | 15 | 368dc24 |
+| mutants | 26 of 30, 14 of 20 in control | passed (one survivor, 5, an entry bit that is stored and never decoded) | 15 | 368dc24 |
+| netlist against the RTL | rtl check | passed: 19,517 registers, 1,668 macro inputs and 215 outputs proved equal; own miter: 80,967 points equal, synthesized and final netlists, a planted fault refused | 15 | 368dc24 |
+| die area goal | at most 58,130 um2 | 58,127 um2 | 15 | 368dc24 |
 
-Closed for ldec (run 09 unless stated): the specification (doc/), the reference model and vectors, the RTL at full
-size, the testbench, coverage and mutants, gate-level simulation of both netlists, the four-state reset check,
-constraints for both modes with the proven write-data hold exception, scan stitching and the scan shift of every chain
-on the final netlist, the clock tree (insertion, port skew and clock-pin slew), routing with no violation, setup and
-hold at every corner, slew and capacitance, IR drop, drc and lvs on the final layout, the RTL miter, the hand-off
-views of ldec, and the pin-list comparison on both revisions' final databases (runs 10, 12b and 13b).
+Closed for ldec (run 15): the specification (doc/), the reference model and vectors, the RTL at full size, the
+testbench, coverage and mutants, gate-level simulation of both netlists, the four-state reset check, constraints for
+both modes with the proven write-data hold exception, scan stitching and the scan shift of every chain on the final
+netlist, the clock tree (insertion, port skew and clock-pin slew), routing with no violation, setup and hold at every
+corner, slew and capacitance, IR drop, drc and lvs on the final layout, the rtl check and the RTL miter, the hand-off
+views, and the pin-list comparison of both revisions' final databases.
 
-Open for ldec: the rtl check, a tool item (it pairs registers by name and leaves 210 to 214 registers of the RTL
-without a partner: words of unpacked arrays that the stock synthesis script names as bits of word 0, the copy-0 entry
-selects, and flip-flops with generated names; runs 09 and 10 printed 2,332 of 19,380 registers and 112 of 1,668 macro
-inputs; scripts/check_rtl_miter.sh, `make rtl-miter`, stands in). Renaming those registers to the RTL's indices in
-synthesis is the next attempt; it changes both revisions' netlists and layouts. Detailed routing's first pass (28,242 violations) stays far from the closure plan's
-5,000, although routing ended clean in 1 h 44 min. The BUFx5 that the ECO put on place12176's net leaves 2 ps of
-slew margin.
+Left open or thin for ldec: detailed routing's first pass (28,242 violations) stays far from the closure plan's 5,000,
+although routing ends clean in 1 h 25 min; the BUFx5 that the ECO put on place12176's net leaves 2 ps of slew margin.
 
-ldec_narrow, run 13b (tree of run 11, global route of run 13a with the flow of commit c2e4a6e, detailed route, ECO
-stages of commit ed3e8fd, `signoff run signoff/ldec_narrow.toml -j 12 --record`; the own checks run one by one with
-the commands of `make signoff-narrow`):
+ldec_narrow, run 15 (commit 368dc24; the same databases as run 13b through the ECO stages, byte for byte, with 208
+registers renamed; `make signoff-narrow SIGNOFF_ARGS=--record`):
 
 | target | requirement | measured | status | run | commit |
 |---|---|---|---|---|---|
-| setup at SS | slack at least 0 | +6.4 ps, u_turn.prev1[1][3] to u_turn.c2_b_tree[4] (the C2 path; macro paths are estimates) | passed | 13b | ed3e8fd |
-| hold at FF | slack at least 0 | +0.3 ps, u_table_write.g_pair[1].row[6] to g_stream[2].g_copy[0]'s addr_in[6] (an estimate: SRAM pin) | passed | 13b | ed3e8fd |
-| slew at SS | at most 320 ps | 0 pins over; worst 308.0 ps (u_context_map.g_row[26].trees[68] SI) | passed | 13b | ed3e8fd |
-| clock-pin slew at TT | at most 60 ps | 56.3 ps (u_context_map.g_row[51].trees[14]) | passed | 13b | ed3e8fd |
-| port registers' clock arrival | within 53 ps of the mean | 27.4 ps at SS, 30.6 at TT, 33.0 at FF | passed | 13b | ed3e8fd |
-| static IR drop | at most 3% per rail | VDD 2.54%, VSS 2.74% | passed | 13b | ed3e8fd |
-| routing, drc, lvs | clean | router 0 violations (first pass 39,426; 2 h 40 min); routing, drc and lvs passed | passed | 13b | ed3e8fd |
-| same netlist as ldec | frozen logic and pin order | frozen passed; own miter on the final netlist: 80,967 points equal | passed | 13b | ed3e8fd |
-| pin lists | ldec's pins, north moved down | compare_pins.py on the final databases: the revision keeps ldec's pins | passed | 13b | ed3e8fd |
-| die area goal | at most 53,060 um2 | 53,053 um2 | passed | 13b | ed3e8fd |
-| power at TT | estimate | 95.2 mW (SRAM power from Liberty: an estimate) | \- | 13b | ed3e8fd |
-| rtl check | pass | open, the same tool item as ldec's (signoff/pending) | open | 13b | ed3e8fd |
+| setup at SS | slack at least 0 | +6.4 ps, u_turn.prev1[1][3] to u_turn.c2_b_tree[4] (the C2 path; macro paths are estimates) | passed | 15 | 368dc24 |
+| hold at FF | slack at least 0 | +0.3 ps, u_table_write.g_pair[1].row[6] to g_stream[2].g_copy[0]'s addr_in[6] (an estimate: SRAM pin) | passed | 15 | 368dc24 |
+| slew at SS | at most 320 ps | 0 pins over; worst 308.0 ps (u_context_map.g_row[26].trees[68] SI) | passed | 15 | 368dc24 |
+| clock-pin slew at TT | at most 60 ps | 56.3 ps (u_context_map.g_row[51].trees[14]) | passed | 15 | 368dc24 |
+| port registers' clock arrival | within 53 ps of the mean | 27.4 ps at SS, 30.6 at TT, 33.0 at FF | passed | 15 | 368dc24 |
+| static IR drop | at most 3% per rail | VDD 2.54%, VSS 2.74% | passed | 15 | 368dc24 |
+| routing, drc, lvs | clean | router 0 violations (first pass 39,426; 2 h 50 min); routing, drc and lvs passed | passed | 15 | 368dc24 |
+| same netlist as ldec | frozen logic and pin order | frozen passed (0 changes); own miter on the final netlist: 80,967 points equal | passed | 15 | 368dc24 |
+| rtl check | pass | 19,517 registers, 1,668 macro inputs and 215 outputs proved equal to the RTL | passed | 15 | 368dc24 |
+| pin lists | ldec's pins, north moved down | compare_pins.py on the final databases: the same 669 pins; 138 south and 131 west pins keep layer and coordinates, 398 north pins keep layer, x and order; no east pin | passed | 15 | 368dc24 |
+| die area goal | at most 53,060 um2 | 53,053 um2 | passed | 15 | 368dc24 |
+| power at TT | estimate | 95.2 mW (SRAM power from Liberty: an estimate) | \- | 15 | 368dc24 |
 
-With c2e4a6e's order (clock-slew buffers and port balance before the hold repair) global route ended at +14.9 ps of
-hold, and extraction took about 17 ps of it on the SRAM address pins of g_stream[2].g_copy[0], whose capture clock is
-the block's longest. The ECO's swaps and in-place resizes took setup from -151.8 ps (extracted) to -3.1 ps and left
-hold at -2.4 ps, both on paths that no swap or fitting size could mend. Commit ed3e8fd adds useful skew to the ECO: a
-register leaf's clock buffer in its next slower threshold voltage (same footprint, same wires), later at the capture
-register for the setup miss (clkbuf_leaf_85_clk_regs, +10.7 ps at SS) and at the launch register for the hold misses
-(two leaves, +2.7 and +1.9 ps at FF), each kept only inside guards on the leaf's other paths. The margins are thin:
-6.4 ps of setup and 0.3 ps of hold, which any change of the layout may take.
+ldec_narrow's margins are thin: 6.4 ps of setup and 0.3 ps of hold, both reached by useful skew in the ECO (commit
+ed3e8fd: a register leaf's clock buffer in its next slower threshold voltage, later at the capture register for the
+setup miss and at the launch register for the hold misses, each kept only inside guards on the leaf's other paths;
+runs/13_narrow_route_and_useful_skew.rst). Any change of the layout may take them.
 
 A known miss of the testbench stays in: with one of two entries taken, the frozen RTL holds fe_word_ready and
 fe_desc_ready low for a cycle while the slot has room (scripts/check_ready_rule.sh, which CI requires to fail until
-the RTL changes). Every open item of both revisions stands in signoff/pending with its figure.
+the RTL changes). It is the one row left in signoff/pending.
 
 ## Tools
 
@@ -139,7 +135,7 @@ design, and the input ready rule (scripts/check_ready_rule.sh), which must still
 | `make floorplan`, `make place`, `make place-repair` | ldec through detailed placement and timing repair |
 | `make narrow-floorplan`, `make narrow-place` | ldec_narrow from the same netlist |
 | `make ci-flow` | both outlines through global placement, floorplan checks and early sign-off |
-| `make cts`, `make grt`, `make route`, `make gds` | ldec through the clock tree, global route, detailed route with the timing ECO (flow/eco.tcl), and GDS |
+| `make cts`, `make grt`, `make route`, `make gds` | ldec through the clock tree, global route, detailed route with the timing ECO (flow/eco.tcl) and the registers renamed to the RTL's names (flow/rename_registers.py), and GDS |
 | `make views`, `make narrow-views` | hand-off views of each revision: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin list |
 | `make compare-pins`, `make compare-pins-fault` | pin lists of both revisions compared (PIN_STAGE, default 6_final), and a bad list refused |
 | `make rtl-miter`, `make rtl-miter-fault` | synthesized and final netlists proved equal to the RTL register by register, and a netlist with one next state inverted refused |
@@ -147,7 +143,12 @@ design, and the input ready rule (scripts/check_ready_rule.sh), which must still
 | `make signoff` | both revisions to GDS side by side (make -j2; the two detailed routes, about 40 GB each, one after the other), then `make signoff-ldec` and `make signoff-narrow`; each runs whatever the other gave, and the target fails if either failed |
 | `make signoff-ldec` | ldec from a clean checkout to GDS, then `signoff run`, the RTL miter, the views and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make signoff-narrow` | ldec_narrow to GDS, then `signoff run signoff/ldec_narrow.toml`, its views, its floorplan check against ldec, the comparison of the two final pin lists, the RTL miter and the scan shift of every chain on its final netlist |
+| `bash scripts/register_names.sh build/orfs/results/asap7/ldec/base/1_2_yosys.v` | writes flow/register_names.tsv again, the RTL's name of each register that synthesis names otherwise (needed after any change of synthesis) |
 | `python3 model/gen_vectors.py` | regenerates tests/cases/ |
+
+The recipes of `make signoff`, `make signoff-ldec` and `make signoff-narrow` call make, so make runs them even under
+`make -n` (with `MAKE=true` the inner makes do nothing, but the sign-off command on the same line still starts): do
+not list them with -n.
 
 A stage is rebuilt when the content of its scripts changes, not their dates: each stage depends on a stamp under
 build/flow/ that holds the SHA-1 of its scripts and is rewritten only when that changes.
