@@ -40,7 +40,7 @@ CHECK_STAGE ?= 3_3_place_gp
 .PHONY: all synth floorplan place place-repair narrow-floorplan narrow-place narrow-place-repair \
         cts grt route gds views signoff signoff-ldec signoff-narrow rtl-miter rtl-miter-fault narrow-route narrow-gds clock-report scan-shift scan-shift-fault \
         ci-flow check-floorplan check-floorplan-narrow check-floorplan-fault power-sources clean-flow \
-        narrow-views pins pins-ldec pins-narrow compare-pins compare-pins-fault
+        narrow-views check-views-fault pins pins-ldec pins-narrow compare-pins compare-pins-fault
 
 all: place-repair
 
@@ -245,7 +245,22 @@ cp $(2)/6_final.spef $(call VIEWS,$(1))/ldec.spef
 cp constraints/func.sdc $(call VIEWS,$(1))/ldec_func.sdc
 cp constraints/shift.sdc $(call VIEWS,$(1))/ldec_shift.sdc
 ls -l $(call VIEWS,$(1))
+$(call CHECK_VIEWS,$(call VIEWS,$(1)),ldec_fast.lib)
 endef
+
+# The two models, the LEF and the pin list name the same ports, every output
+# has an arc from a clock edge, and every delay arc of the fast model is
+# faster than the slow model's (a model written with both corners loaded
+# would carry the slow clock-to-output into the fast view).
+CHECK_VIEWS  = python3 scripts/check_views.py --slow $(1)/ldec_slow.lib --fast $(1)/$(2) \
+               --lef $(1)/ldec.lef --pins $(1)/ldec_pins.txt
+
+# The slow model under the fast model's name must fail.
+check-views-fault:
+	sed 's/^library (ldec_slow)/library (ldec_fast)/' $(call VIEWS,ldec)/ldec_slow.lib > $(call VIEWS,ldec)/fault_fast.lib
+	! $(call CHECK_VIEWS,$(call VIEWS,ldec),fault_fast.lib) > $(call VIEWS,ldec)/fault.log
+	grep -q '^VIEWS FAIL arcs: .* delay arcs are not faster in the fast model' $(call VIEWS,ldec)/fault.log
+	@echo "check_views.py refused the slow model written as the fast one"
 
 views: $(LDEC)/6_final.gds
 	$(call WRITE_VIEWS,ldec,$(LDEC))
@@ -352,6 +367,8 @@ signoff-ldec: $(LDEC)/6_final.gds
 	    > $(CHECKS)/signoff.log 2>&1 & signoff_job=$$!; \
 	$(MAKE) --no-print-directory rtl-miter rtl-miter-fault > $(CHECKS)/rtl_miter.log 2>&1 & miter_job=$$!; \
 	$(MAKE) --no-print-directory views > $(CHECKS)/views.log 2>&1 || { status=1; echo "views FAIL"; }; \
+	grep -E '^VIEWS' $(CHECKS)/views.log; \
+	$(MAKE) --no-print-directory check-views-fault || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	TARGETS_DB=$(LDEC)/6_final.odb openroad -no_splash -no_init -exit -threads 1 scripts/check_targets.tcl \
 	    > $(CHECKS)/targets.log 2>&1 || status=1; \
@@ -376,6 +393,7 @@ signoff-narrow: $(NARROW)/6_final.gds $(LDEC)/6_final.gds
 	signoff run signoff/ldec_narrow.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ldec_narrow_full \
 	    > $(CHECKS)/signoff_narrow.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory narrow-views > $(CHECKS)/views_narrow.log 2>&1 || { status=1; echo "narrow views FAIL"; }; \
+	grep -E '^VIEWS' $(CHECKS)/views_narrow.log; \
 	$(MAKE) --no-print-directory check-floorplan-narrow CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory compare-pins PIN_STAGE=6_final || status=1; \
 	bash scripts/check_rtl_miter.sh $(NARROW)/6_final.v $(CHECKS)/rtl_miter_narrow_final \
