@@ -255,11 +255,15 @@ endef
 CHECK_VIEWS  = python3 scripts/check_views.py --slow $(1)/ldec_slow.lib --fast $(1)/$(2) \
                --lef $(1)/ldec.lef --pins $(1)/ldec_pins.txt
 
-# The slow model under the fast model's name must fail.
+# The slow model under the fast model's name must fail. The copy is written
+# outside the views' folder, which is handed over.
+VIEWS_FAULT  = $(BUILD)/checks/views_fault
 check-views-fault:
-	sed 's/^library (ldec_slow)/library (ldec_fast)/' $(call VIEWS,ldec)/ldec_slow.lib > $(call VIEWS,ldec)/fault_fast.lib
-	! $(call CHECK_VIEWS,$(call VIEWS,ldec),fault_fast.lib) > $(call VIEWS,ldec)/fault.log
-	grep -q '^VIEWS FAIL arcs: .* delay arcs are not faster in the fast model' $(call VIEWS,ldec)/fault.log
+	mkdir -p $(VIEWS_FAULT)
+	cp $(call VIEWS,ldec)/ldec_slow.lib $(call VIEWS,ldec)/ldec.lef $(call VIEWS,ldec)/ldec_pins.txt $(VIEWS_FAULT)/
+	sed 's/^library (ldec_slow)/library (ldec_fast)/' $(call VIEWS,ldec)/ldec_slow.lib > $(VIEWS_FAULT)/ldec_fast.lib
+	! $(call CHECK_VIEWS,$(VIEWS_FAULT),ldec_fast.lib) > $(VIEWS_FAULT)/fault.log
+	grep -q '^VIEWS FAIL arcs: .* delay arcs are not faster in the fast model' $(VIEWS_FAULT)/fault.log
 	@echo "check_views.py refused the slow model written as the fast one"
 
 views: $(LDEC)/6_final.gds
