@@ -89,8 +89,9 @@ the east edge. It was run on the final databases of both revisions inside
 make signoff-narrow (run 10: ldec's database of run 09, ldec_narrow's of
 run 10), and again in runs 12b and 13b with make compare-pins
 PIN_STAGE=6_final (ldec's database of run 09, ldec_narrow's of runs 12b and
-13b), and inside make signoff-narrow of the release build (run 15, commit
-368dc24). Every check passed each time for all 669 pins, the two supply pins included:
+13b), inside make signoff-narrow of the release build (run 15, commit
+368dc24), and inside make signoff with the release bars (run 17, commit
+0a17bab). Every check passed each time for all 669 pins, the two supply pins included:
 the same 669 pins, 138 south and 131 west pins with the same layer and
 coordinates, 398 north pins with the same layer, x and order, 99 supply
 shapes with the same layer and x, and no pin on the east edge. make compare-pins-fault shows that a list with one south pin
@@ -235,24 +236,41 @@ this has not been checked on a written model.
 Checks of each view
 -------------------
 
-The table below gives what each view has been checked against. Run 15 wrote
-the views of both revisions from the release build of commit 368dc24 (a
-clean checkout; ``make views`` inside ``make signoff-ldec`` and ``make
-narrow-views`` inside ``make signoff-narrow``), and the sign-off runs of
-that build covered the files named below. In the netlists every register
+The table below gives what each view has been checked against. Run 17 wrote
+the views of both revisions from the release build of commit 0a17bab (one
+``make signoff SIGNOFF_ARGS=--release`` in a clean checkout; ``make views``
+inside ``make signoff-ldec`` and ``make narrow-views`` inside ``make
+signoff-narrow``), and the sign-off runs of that build covered the files
+named below. scripts/check_views.py, which both view targets run, reads
+the two Liberty models, the LEF abstract and the pin list of a revision:
+every delay arc of the FF model must be faster than the same arc of the SS
+model (a model written with both corners loaded carries the slow delays),
+every output must have an arc from a clock edge in both models, and the
+models, the LEF and the pin list must name the same ports. It fails on a
+file or line that it cannot read, and ``make check-views-fault`` shows it
+refusing ldec's SS model copied under the FF model's name. On run 17's ldec
+views it counted 669 ports, 231 outputs, 462 delay tables and 1,693
+constraint tables (run 16, the same database); clk to an output takes at
+most 1,085 ps at SS and 636.3 ps at FF (fe_table_ready). In the netlists every register
 carries its RTL register's name (the specification, register names); four
 registers keep generated names (_89078_ to _89081_).
 
 ================= ================================= ===================== ======================
 view              checked against                   ldec                  ldec_narrow
 ================= ================================= ===================== ======================
-GDS               sign-off DRC and LVS              run 15, passed        run 15, passed
-LEF abstract      nothing yet                       not checked           not checked
-Liberty SS and FF nothing yet                       not checked           not checked
-netlist           sign-off gatesim, equiv and rtl   run 15, passed        run 15, passed
+GDS               sign-off DRC and LVS              run 17, passed        run 17, passed
+LEF abstract      port names against both Liberty   run 17, passed        run 17, passed
+                  models and the pin list
+                  (check_views.py); not its
+                  shapes or obstructions
+Liberty SS and FF check_views.py: FF faster than SS run 17, passed        run 17, passed
+                  on every delay arc, a clock-edge
+                  arc to every output, the ports
+                  of the LEF and the pin list
+netlist           sign-off gatesim, equiv and rtl   run 17, passed        run 17, passed
 SPEF              nothing yet (sign-off extracts    not checked           not checked
                   its own parasitics)
-SDC               sign-off sdc, constrained and     run 15, passed        run 15, passed
+SDC               sign-off sdc, constrained and     run 17, passed        run 17, passed
                   exceptions
 pin list          compare_pins.py against ldec      final, passed         final, passed
 ================= ================================= ===================== ======================

@@ -45,6 +45,10 @@ run  level          commit       stage reached         WNS      TNS       hold  
 14   ldec           ed3e8fd      tree to GDS again     +11.7    0         +5.6    0        0      12,583   13_narrow_route_and_useful_skew.rst
 15a  ldec           368dc24      clean checkout, PASS  +11.7    0         +5.6    0        0      12,583   15_register_names_and_release.rst
 15b  ldec_narrow    368dc24      clean checkout, PASS  +6.4     0         +0.3    0        0      13,073   15_register_names_and_release.rst
+16a  ldec           d38be7e      rebuild, GDS          +11.7    0         +5.6    0        0      12,583   16_rebuild_and_release.rst
+16b  ldec_narrow    d38be7e      detailed route, lost  \-       \-        \-      \-       6,499  \-       16_rebuild_and_release.rst
+17a  ldec           0a17bab      make signoff, release +11.7    0         +5.6    0        0      12,583   16_rebuild_and_release.rst
+17b  ldec_narrow    0a17bab      make signoff, release +6.4     0         +0.3    0        0      13,073   16_rebuild_and_release.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -71,6 +75,14 @@ Run 15's timing and area are sign-off's own, from the release build of
 commit 368dc24 in clean checkouts (SIGNOFF PASS for both revisions): the
 databases of runs 14 and 13b rebuilt byte for byte through the ECO stages,
 with 208 registers given the RTL's names.
+
+Run 16a rebuilt ldec on a new machine from an empty build folder with the
+flow of commit d38be7e; no sign-off ran, and its figures are run 09's
+sign-off, since the database after the ECO stages is byte for byte run 09's.
+Run 16b's detailed route was lost with the machine's restart after its
+second pass (the DRC column). Run 17's figures are sign-off's own, from one
+``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of commit
+0a17bab (SIGNOFF PASS for both revisions with the release bars).
 
 Run 07a used commit 3927366's flow/macros.tcl without its partial blockages
 (banks paired by copy only); 07b used the commit as it stands.
