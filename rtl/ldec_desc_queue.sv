@@ -129,7 +129,7 @@ module ldec_desc_queue #(
       write_pointer <= write_pointer ^ accepted;
       read_pointer  <= read_pointer ^ take;
       count         <= count_next;
-      ready_q       <= (count_next == 2'd0) | ((count_next == 2'd1) & ~ready_q);
+      ready_q       <= (count_next == 2'd0) | ((count_next == 2'd1) & ~(ready_q & desc_valid & (desc_stream == SLOT)));
     end
   end
 

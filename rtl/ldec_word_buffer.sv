@@ -181,8 +181,8 @@ module ldec_word_buffer #(
       end
       beyond <= ~eos_done & (beyond | beyond_set);
 
-      // Room for the word that may be captured at this edge and one more
-      ready_q <= (count_next + CW'(ready_q)) < CW'(DEPTH);
+      // Room for one more word after the word captured at this edge, if any
+      ready_q <= (count_next + CW'(ready_q & word_valid & (word_stream == SLOT))) < CW'(DEPTH);
     end
   end
 
