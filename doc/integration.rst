@@ -155,7 +155,7 @@ Resets
 
 rst_n may be asserted without a clock and must stay low for at least three
 hclk cycles. hresetn is asserted asynchronously and released on a rising
-edge of hclk, as AMBA requires, and must be low for at least one hclk edge.
+edge of hclk, as AMBA requires, and must be low for at least two hclk edges.
 The interface specification gives what each reset does alone, in particular
 that the tables and context maps are not cleared, so the front end writes
 them again after a power-up.
@@ -176,10 +176,10 @@ hresetn     west     hclk        2.2 ns input
 scan\_*     west     clk, hclk   500 ps in func, 3.0 ns in shift
 =========== ======== =========== ===========================================
 
-lit_ready and fe_end_ready drive the load enables of their output registers
-inside the block, so the copy engine's and the front end's ready must arrive
-within their 430 ps and 400 ps budgets. The AHB address phase reaches
-ahb_hreadyout through a few gates.
+Some inputs pass through a few gates inside the block before their first
+flip-flop, and the core's ready outputs through one gate after their last.
+The interface specification lists these ports (section Ports), and the
+budgets above apply to them unchanged.
 
 Test
 ====
@@ -189,8 +189,9 @@ scan_en, scan_in[15:0] and scan_out[15:0] are on the west edge. Chains 0 to
 an inverted output, so the chains invert. ldec_narrow replays the chain order
 of ldec, so both revisions have the same chains. The scan report of each
 revision lists every chain's length and polarity. scan_en also opens every
-clock gate and disables every SRAM, so a shift leaves the code tables as they
-were.
+clock gate and disables every SRAM, so a shift neither reads nor writes the
+pools, which keep their contents. The context maps are flip-flops on the scan
+chains and must be written again after a shift.
 
 Hand-off views
 ==============
@@ -229,9 +230,9 @@ from the clock pins.
 The fakeram_256x128 Liberty is typical only, and the same typical data is
 read at both corners. Sign-off derates it by 10%, but the data are not a
 corner characterization, so every figure of a path through a macro is an
-estimate. The port arcs should not depend on it, because every input goes
-to a flip-flop before any macro and every output comes from a flip-flop, but
-this has not been checked on a written model.
+estimate. The port arcs should not depend on it, because no path from an
+input or to an output passes through a macro, but this has not been checked
+on a written model.
 
 Checks of each view
 -------------------

@@ -131,13 +131,42 @@ edge of that clock.
    ================ ===== ===== ======= ================================================
 
 Every input goes to a flip-flop before any logic, and every output comes from
-a flip-flop, with three exceptions. lit_ready and fe_end_ready drive the load
-enables of their output registers directly, because the sender must know in
-the same cycle whether its word was taken. The AHB address phase (ahb_hsel,
-ahb_hready, ahb_htrans) reaches the ahb_hreadyout register through a few
-gates, because an IDLE transfer must complete with no wait state. Every ready
-output of the core is forced low by the core reset through one gate, so that
-no transfer is accepted while the logic behind it is in reset.
+a flip-flop, except at the ports listed below. The clock and scan pins are
+left out, and rst_n reaches only the asynchronous reset of its synchronizer.
+
+.. table:: Ports with logic between the pin and a flip-flop
+
+   ============================================ ==================================================
+   port                                         logic outside the flip-flops
+   ============================================ ==================================================
+   lit_ready, fe_end_ready                      a few gates to the load enables of the port
+                                                registers, and to the take of the next word from
+                                                a packer (lit_ready) or of the next run end from
+                                                its slot (fe_end_ready)
+   fe_word_valid, fe_word_stream                a stream compare, an AND and the count add and
+                                                compare to the ready register of each slot,
+                                                besides their own capture registers
+   fe_desc_valid, fe_desc_stream                a stream compare and an AND to the ready
+                                                register of each slot, besides their own capture
+                                                registers
+   ahb_hsel, ahb_hready, ahb_htrans[1]          a few gates to the slave's state and
+                                                ahb_hreadyout registers, and to the load enable
+                                                of the address, write and size registers
+   hresetn                                      the synchronous reset of the slave's state,
+                                                ahb_hreadyout, ahb_hresp and ahb_hrdata
+                                                registers, besides the fabric reset synchronizer
+   fe_word_ready, fe_desc_ready, fe_table_ready one AND after the ready register, with the
+                                                inverted core reset
+   ============================================ ==================================================
+
+lit_ready and fe_end_ready act in their own cycle, so that a port loads its
+next word while the current one is taken and sustains one transfer per cycle.
+A slot reserves an entry for the word or descriptor captured at an edge only
+when one was offered to that slot, which keeps its ready high while it has
+room. The address phase is decoded in its own cycle because an IDLE transfer
+must complete with no wait state. The core reset forces every ready output of
+the core low, so that no transfer is accepted while the logic behind it is in
+reset.
 
 Transfers
 =========
@@ -155,15 +184,18 @@ The rules below hold on every valid/ready port.
 * The front end never withdraws fe_table_valid, nor changes its payload, until
   the transfer takes place.
 * On fe_word and fe_desc the front end may withdraw valid, or offer another
-  stream's transfer, in any cycle in which the addressed slot's ready is low.
-  A stream that cannot accept therefore never blocks the others.
+  stream's transfer, after any cycle in which the addressed slot's ready was
+  low. A stream that cannot accept therefore never blocks the others.
 * fe_word, fe_desc, lit and fe_end each sustain one transfer per cycle.
+  fe_table takes at most one row every two cycles, and fe_table_ready is high
+  in every other cycle while no write waits in the write path (section 6.4).
 
 Compressed words
 ================
 
 Each slot holds one Brotli stream at a time. Bit p of a stream is bit
-(p mod 128) of the stream's word floor(p / 128). The front end sends each
+(p mod 128) of the stream's word floor(p / 128). Every bit position of a
+stream, the end of each run included, is below 2^32. The front end sends each
 stream's words in order, starting with word 0, and marks the stream's final
 word with fe_word_last. Bits after the last word read as zero and count as
 present, so a stream may end at any bit of its last word.
@@ -299,9 +331,9 @@ of other slots.
 * A table write of slot s waits in the write path while a run of slot s is in
   progress. fe_table_ready then falls, and writes of every slot wait behind
   it.
-* A write accepted after a descriptor and before that run's end may or may not
-  be seen by that run. The front end sends no such write. Every run whose
-  descriptor is accepted after the write sees it.
+* A write accepted after a descriptor, and before the run end of that run is
+  taken on fe_end, may or may not be seen by that run. The front end sends no
+  such write. Every run whose descriptor is accepted after the write sees it.
 
 Decoding
 ========
@@ -478,7 +510,9 @@ fe_*_ready              low, from the moment rst_n falls
 lit_valid, fe_end_valid low from the first clk edge at which rst_n is low
 stream state            buffers, queues, packers, run ends and write path emptied
 registers, counters     return to their reset values
-tables, context maps    keep their contents
+tables, context maps    keep their contents, but a write held in the write path is
+                        lost, and one accepted at the last clk edge before rst_n
+                        falls may be lost
 AHB                     every transfer in flight or started before the crossing's
                         hclk side leaves reset ends with ERROR
 ======================= ==============================================================
@@ -491,18 +525,20 @@ through a synchronizer.
 A word offered on lit or fe_end in the cycle in which rst_n falls is
 delivered if its ready is high at the next clk edge. After rst_n rises, the
 ready outputs rise once the core has left reset, so a valid offered in the
-first cycle after the reset waits and is then accepted. The crossing's hclk
-side leaves reset about two hclk cycles after the core. An AHB transfer whose
-address phase comes after that completes normally.
+first cycle after the reset waits and is then accepted.
+
+The crossing's hclk side leaves reset at the second or third hclk edge after
+the core leaves reset. An AHB transfer whose address phase comes at that edge
+or later completes normally.
 
 Fabric reset alone
 ------------------
 
 hresetn is asserted asynchronously and released synchronously to hclk, as
-AMBA requires, and stays low for at least one hclk edge. While it is low the
-slave returns to idle (ahb_hreadyout high,
-ahb_hresp OKAY) and both halves of the register crossing are reset. The core
-goes on decoding, and the registers and counters keep their values.
+AMBA requires, and must stay low for at least two hclk edges. While it is low
+the slave returns to idle (ahb_hreadyout high, ahb_hresp OKAY) and both halves
+of the register crossing are reset. The core goes on decoding, and the
+registers and counters keep their values.
 
 A register access in flight when hresetn falls may or may not be performed,
 and its response is lost. If it is performed, it is performed with its own
@@ -517,8 +553,9 @@ scan_en selects scan shift. In functional mode it must be 0. Scan chains are
 inserted in the layout, with 15 chains on clk and chain 15 on hclk. Chain c
 runs from scan_in[c] to scan_out[c]. The chains' lengths, order and polarity
 are listed in the hand-off's scan report. In the RTL, scan_out is tied low.
-While scan_en is 1 no SRAM is enabled: shifting neither reads nor writes the
-code tables, and their contents are kept.
+While scan_en is 1 no SRAM is enabled, so shifting neither reads nor writes
+the pools, which keep their contents. The context maps are flip-flops on the
+scan chains and must be written again after a shift.
 
 Where requests meet
 ===================
@@ -526,24 +563,33 @@ Where requests meet
 The outcome of every case in which two requests meet on one address or
 resource is listed below.
 
-============================================== =========================================
-case                                           outcome
-============================================== =========================================
-table write and descriptor of one slot,        the run sees the write
-same cycle
-table write accepted after a descriptor,       free (the front end never sends it)
-before that run's end
-table write of slot s during a run of slot s   waits for the run's end
-table writes of different slots                performed in the order accepted
-AHB read of a counter that is counting         a value held during the access
-COUNTER_CLEAR and a counter event, same cycle  counter 0
-AHB write of CONTROL during a turn             takes effect from a later turn
-literal words of different slots               order free, round robin
-run ends of different slots                    order free, round robin
-a run's end and its literal words              order free
-words of the next stream before the            wait behind the old stream's last word
-end-of-stream descriptor
-============================================== =========================================
++----------------------------------------------------+----------------------------------------+
+| case                                               | outcome                                |
++====================================================+========================================+
+| table write and descriptor of one slot, same cycle | the run sees the write                 |
++----------------------------------------------------+----------------------------------------+
+| table write accepted after a descriptor, before    | free (the front end never sends it)    |
+| the run end of that run is taken on fe_end         |                                        |
++----------------------------------------------------+----------------------------------------+
+| table write of slot s during a run of slot s       | waits for the run's end                |
++----------------------------------------------------+----------------------------------------+
+| table writes of different slots                    | performed in the order accepted        |
++----------------------------------------------------+----------------------------------------+
+| AHB read of a counter that is counting             | a value held during the access         |
++----------------------------------------------------+----------------------------------------+
+| COUNTER_CLEAR and a counter event, same cycle      | counter 0                              |
++----------------------------------------------------+----------------------------------------+
+| AHB write of CONTROL during a turn                 | takes effect from a later turn         |
++----------------------------------------------------+----------------------------------------+
+| literal words of different slots                   | order free, round robin                |
++----------------------------------------------------+----------------------------------------+
+| run ends of different slots                        | order free, round robin                |
++----------------------------------------------------+----------------------------------------+
+| a run end and the run's literal words              | order free                             |
++----------------------------------------------------+----------------------------------------+
+| words of the next stream before the end-of-stream  | wait behind the old stream's last word |
+| descriptor                                         |                                        |
++----------------------------------------------------+----------------------------------------+
 
 Throughput
 ==========
