@@ -36,7 +36,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=contexts", "+test=misses", "+test=ends", "+test=writes",
                  "+test=backpressure", "+test=registers", "+test=core_reset", "+test=fabric_reset",
-                 "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=random +seed=1", "+test=random +seed=2", "+test=registered_ready"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ldec_model.py",

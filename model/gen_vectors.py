@@ -1332,6 +1332,43 @@ about one word per run start. A SYNC with counters follows the second stream.
 
 
 # ----------------------------------------------------------------------------
+# Case: medium runs
+# ----------------------------------------------------------------------------
+
+def case_medium_runs():
+    case = Case("medium_runs", 19, "streams of about 40 words in runs of 20 to 80 literals", """
+Two streams on each slot, each of about 40 words, in runs of 20 to 80 literals
+with gaps of 0 to 64 bits. Each slot has five trees with codes of up to 11 bits
+behind root bits 5 to 8, some with second-level codes, spread over the
+contexts of every block type, so that turns retire one or two literals and
+each slot uses its words at its own pace. The second stream's words are sent
+before the first stream's end-of-stream descriptor. Played with a front end
+that offers from the ready it registered a cycle earlier, a slot often holds
+one word while it waits for the next.
+""")
+    for slot in case.slots:
+        rng = slot.rng
+        trees = [place_tree(slot.pool, rng, rng.randint(12, 64), rng.randint(7, 11), deep=0.3,
+                            root_low=5, root_high=8, widen_chance=0.2) for _ in range(5)]
+        for tree in trees:
+            slot.install(tree)
+        for block_type in range(4):
+            slot.assign_all(block_type, rng.sample(trees, rng.randint(2, 4)), rng)
+        slot.flush_map()
+        for stream in range(2):
+            modes = [rng.randrange(4) for _ in range(4)]
+            slot.open_stream()
+            while slot.stream.length < 36 * model.WORD_BITS:
+                block_type = rng.randrange(4)
+                slot.run(block_type, modes[block_type], rng.getrandbits(8), rng.getrandbits(8),
+                         rng.randint(20, 80), mixed(rng), gap=rng.randint(0, 64))
+            slot.close_stream(defer_eos=stream == 0)
+    case.finish()
+    keys = ["b_misses", "b_hits_c0", "a_root_links", "b_links"]
+    return case, lambda stats, result: (require(stats, keys, "medium_runs") or True)
+
+
+# ----------------------------------------------------------------------------
 # Case: counters
 # ----------------------------------------------------------------------------
 
@@ -1453,16 +1490,17 @@ checked as 0.
 # ----------------------------------------------------------------------------
 
 CASES = {
-    "workload":   case_workload,
-    "contexts":   case_contexts,
-    "misses":     case_misses,
-    "ends":       case_ends,
-    "writes":     case_writes,
-    "random_1":   lambda: case_random(1),
-    "random_2":   lambda: case_random(2),
-    "short_runs": case_short_runs,
-    "starts":     case_starts,
-    "counters":   case_counters,
+    "workload":    case_workload,
+    "contexts":    case_contexts,
+    "misses":      case_misses,
+    "ends":        case_ends,
+    "writes":      case_writes,
+    "random_1":    lambda: case_random(1),
+    "random_2":    lambda: case_random(2),
+    "short_runs":  case_short_runs,
+    "starts":      case_starts,
+    "medium_runs": case_medium_runs,
+    "counters":    case_counters,
 }
 
 

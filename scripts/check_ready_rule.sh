@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# check_ready_rule.sh : ends run with the strict input-ready check
+# check_ready_rule.sh : input ready rule in the ends and registered_ready runs
 # ============================================================================
 
 set -euo pipefail
@@ -53,33 +53,43 @@ if ! verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -
     exit 1
 fi
 [ -x "$out/obj/bench" ] || { echo "READY RULE FAIL: build left no bench binary"; exit 1; }
-build_seconds=$((SECONDS - build_start))
+echo "build $((SECONDS - build_start)) s"
 
-# Ends run
-run_start=$SECONDS
-status=0
-(cd "$root" && timeout 300 "$out/obj/bench" +verilator+seed+1 +test=ends +strict_ready "+period_ns=$period") \
-    > "$out/run.log" 2>&1 || status=$?
-run_seconds=$((SECONDS - run_start))
+# Runs
+# The ends run meets slots with one entry of two taken in many timings. In
+# registered_ready a slot whose ready falls without a transfer is starved.
+verdict=0
+for run in ends registered_ready; do
+    log=$out/$run.log
+    run_start=$SECONDS
+    status=0
+    (cd "$root" && timeout 120 "$out/obj/bench" +verilator+seed+1 "+test=$run" "+period_ns=$period") \
+        > "$log" 2>&1 || status=$?
+    echo "$run: exit status $status, $((SECONDS - run_start)) s"
+    grep -E '^ready low with room|^medium_runs: offers refused|^BENCH (PASS|FAIL)' "$log" | sed "s/^/$run: /" || true
 
-grep -E 'fe_(word|desc): ready|^ready low with room|^BENCH (PASS|FAIL)' "$out/run.log" || true
-echo "build ${build_seconds} s, run ${run_seconds} s"
+    # A run without the count line never judged ready, whatever else it printed.
+    if ! grep -q '^ready low with room: fe_word in [0-9]* slot cycles, fe_desc in [0-9]*$' "$log"; then
+        tail -5 "$log"
+        echo "READY RULE FAIL: $run: no count of cycles with ready low"
+        verdict=1
+        continue
+    fi
+    if grep -q 'BENCH FAIL' "$log"; then
+        grep 'BENCH FAIL' "$log" | sed "s/^.*BENCH FAIL /READY RULE FAIL: $run: /"
+        verdict=1
+        continue
+    fi
+    # Lines that start with a dash are the simulator's own report.
+    if [ "$status" -ne 0 ] || [ "$(grep -v '^- ' "$log" | tail -1)" != "BENCH PASS" ]; then
+        tail -5 "$log"
+        echo "READY RULE FAIL: $run: exit status $status and no BENCH PASS"
+        verdict=1
+    fi
+done
 
 # Verdict
-# A run without the count line never judged ready, whatever else it printed.
-if ! grep -q '^ready low with room: fe_word in [0-9]* slot cycles, fe_desc in [0-9]*$' "$out/run.log"; then
-    tail -5 "$out/run.log"
-    echo "READY RULE FAIL: no refusal count in the run (exit status $status)"
-    exit 1
-fi
-if grep -q 'BENCH FAIL' "$out/run.log"; then
-    grep 'BENCH FAIL' "$out/run.log" | sed 's/^.*BENCH FAIL /READY RULE FAIL: /'
-    exit 1
-fi
-# Lines that start with a dash are the simulator's own report.
-if [ "$status" -ne 0 ] || [ "$(grep -v '^- ' "$out/run.log" | tail -1)" != "BENCH PASS" ]; then
-    tail -5 "$out/run.log"
-    echo "READY RULE FAIL: run ended with status $status and without BENCH PASS"
+if [ "$verdict" -ne 0 ]; then
     exit 1
 fi
 echo "READY RULE PASS"

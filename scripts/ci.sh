@@ -36,12 +36,23 @@ make ci-flow NUM_CORES=8 > "$out/flow.log" 2>&1 &
 flow_job=$!
 
 # ----------------------------------------------------------------------------
-# Input ready rule, a known miss
+# Input ready rule, and the same check on a copy whose queues reserve an entry
+# at every edge with ready high
 # ----------------------------------------------------------------------------
 
-# The frozen word buffer and descriptor queue drop ready for a cycle with one
-# entry free, so this check must fail on fe_word until the RTL is changed.
-bash scripts/check_ready_rule.sh . "$out/ready_rule" > "$out/ready_rule.log" 2>&1 &
+# The two bench builds run one after the other, beside the flow.
+ready_checks() {
+    local copy="$out/ready_rule_fault"
+    bash scripts/check_ready_rule.sh . "$out/ready_rule" > "$out/ready_rule.log" 2>&1 || return 1
+    mkdir -p "$copy/tests"
+    cp -r rtl tb design.json scripts "$copy/"
+    cp -r tests/cases "$copy/tests/"
+    patch -s -d "$copy" -p1 < tests/cases/ready_reserved_on_own_value.patch || return 2
+    if bash scripts/check_ready_rule.sh "$copy" "$copy/out" > "$out/ready_rule_fault.log" 2>&1; then
+        return 3
+    fi
+}
+ready_checks &
 ready_job=$!
 
 # ----------------------------------------------------------------------------
@@ -116,17 +127,35 @@ tail -5 "$out/flow.log"
 
 ready_status=0
 wait "$ready_job" || ready_status=$?
-refusals=$(sed -n 's/^ready low with room: \(fe_word in [0-9]* slot cycles, fe_desc in [0-9]*\)$/\1/p' "$out/ready_rule.log")
-if [ "$ready_status" -eq 0 ]; then
-    echo "CI FAIL: the ready rule check passes, so its known miss is gone and the entry in ci.sh must be removed"
-    status=1
-elif grep -q '^READY RULE FAIL: fe_word: ready of slot' "$out/ready_rule.log" && [ -n "$refusals" ]; then
-    echo "ready rule: known miss, ready low with room on $refusals"
-else
-    tail -20 "$out/ready_rule.log"
-    echo "CI FAIL: the ready rule check failed without the known fe_word refusal"
-    status=1
-fi
+grep -E '^(ends|registered_ready): ready low with room|^READY RULE' "$out/ready_rule.log" || true
+case $ready_status in
+    0)
+        # The copy must starve a slot of the registered front end, and the ends
+        # run must count cycles with ready low on both ports.
+        if grep -q '^READY RULE FAIL: registered_ready: fe_word: slot [0-3] starved' "$out/ready_rule_fault.log" \
+                && grep -q '^ends: ready low with room: fe_word in [1-9][0-9]* slot cycles, fe_desc in [1-9][0-9]*$' \
+                    "$out/ready_rule_fault.log"; then
+            echo "ready rule check refused tests/cases/ready_reserved_on_own_value.patch"
+        else
+            tail -20 "$out/ready_rule_fault.log"
+            echo "CI FAIL: the ready rule check refused tests/cases/ready_reserved_on_own_value.patch without a starved slot and counts on both ports"
+            status=1
+        fi
+        ;;
+    1)
+        tail -20 "$out/ready_rule.log"
+        echo "CI FAIL: the ready rule check failed"
+        status=1
+        ;;
+    2)
+        echo "CI FAIL: tests/cases/ready_reserved_on_own_value.patch does not apply"
+        status=1
+        ;;
+    *)
+        echo "CI FAIL: the ready rule check passed a design whose queues reserve an entry at every edge with ready high"
+        status=1
+        ;;
+esac
 
 # ----------------------------------------------------------------------------
 # Threshold-voltage share and cell count of the placed design

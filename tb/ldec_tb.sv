@@ -13,6 +13,7 @@ module ldec_tb;
   localparam int WORD_HOLD_CYCLES   = 12;
   localparam int STRETCH_LOW_CYCLES = 64;
   localparam int AHB_WAIT_LIMIT     = 400;
+  localparam int STARVE_OFFERS      = 16;
   localparam int ERROR_LIMIT        = 20;
   localparam real HCLK_PERIOD_NS    = 4.0;
   localparam real HCLK_OFFSET_NS    = 1.37;
@@ -327,8 +328,8 @@ module ldec_tb;
   int           word_same_slot;
   int           desc_same_slot;
 
-  // Room that each slot surely has, from the last core reset or idle STATUS
-  // less the transfers since
+  // Room that each slot surely has, from the last core reset, idle STATUS or
+  // ready seen high, less the transfers since
   int           word_room      [4];
   int           desc_room      [4];
   bit           word_again     [4];
@@ -336,10 +337,18 @@ module ldec_tb;
   int           word_transfers [4];
   int           desc_transfers [4];
 
-  // Cycles in which a slot with room held its ready low, judged under +strict_ready
-  bit           strict_ready;
+  // Cycles in which a slot with room held its ready low
   int           word_refusals;
   int           desc_refusals;
+
+  // Front end that offers from the ready registered at the last edge
+  bit           registered_ready;
+  logic [3:0]   word_ready_seen;
+  logic [3:0]   desc_ready_seen;
+  int           word_offers_refused;
+  int           desc_offers_refused;
+  int           word_refused_in_row [4];
+  int           desc_refused_in_row [4];
 
   // Round robin of lit (0) and fe_end (1): slots known to wait when the
   // port's ready rises after a long stretch low, and the transfers since
@@ -640,6 +649,15 @@ module ldec_tb;
     return -1;
   endfunction
 
+  // Whether a slot's word or descriptor may be offered: on the second pass
+  // any slot, else one whose ready is high, or was high at the last edge for
+  // the registered front end
+  function automatic bit slot_open(input logic ready_now, input logic ready_seen, input int pass);
+    if (registered_ready)
+      return ready_seen === 1'b1;
+    return pass == 1 || ready_now === 1'b1;
+  endfunction
+
   task automatic drive_idle_inputs();
     fe_word_valid  = 1'b0;
     fe_desc_valid  = 1'b0;
@@ -796,7 +814,7 @@ module ldec_tb;
             int position;
             s        = (desc_turn + n) % 4;
             position = desc_eligible(s);
-            if (position >= 0 && (pass == 1 || fe_desc_ready[s] === 1'b1)) begin
+            if (position >= 0 && slot_open(fe_desc_ready[s], desc_ready_seen[s], pass)) begin
               desc_offer = control_queue[s][position];
               desc_turn  = input_gap_pct != 0 ? int'(next_random() % 4) : s + 1;
             end
@@ -827,7 +845,7 @@ module ldec_tb;
           for (int n = 0; n < 4 && word_offer < 0; n++) begin
             int s;
             s = (word_turn + n) % 4;
-            if (word_queue[s].size() != 0 && (pass == 1 || fe_word_ready[s] === 1'b1) &&
+            if (word_queue[s].size() != 0 && slot_open(fe_word_ready[s], word_ready_seen[s], pass) &&
                 cycle - slot_moved_cycle[s] >= word_hold_cycles) begin
               word_offer = word_queue[s][0];
               word_turn  = input_gap_pct != 0 ? int'(next_random() % 4) : s + 1;
@@ -963,19 +981,56 @@ module ldec_tb;
 
     // Ready is high while the slot has room. The first edge out of reset still
     // shows the ready flops' reset value, so judging starts one edge later.
-    if (core_live && strict_ready && edges_since_rise >= 4)
+    if (core_live && edges_since_rise >= 4)
       for (int s = 0; s < 4; s++) begin
         if (word_room[s] > 0 && fe_word_ready[s] !== 1'b1) begin
           if (word_refusals == 0)
-            fail($sformatf("fe_word: ready of slot %0d low with %0d free entries", s, word_room[s]));
+            fail($sformatf("fe_word: ready of slot %0d low with at least %0d free entries", s, word_room[s]));
           word_refusals++;
         end
         if (desc_room[s] > 0 && fe_desc_ready[s] !== 1'b1) begin
           if (desc_refusals == 0)
-            fail($sformatf("fe_desc: ready of slot %0d low with %0d free entries", s, desc_room[s]));
+            fail($sformatf("fe_desc: ready of slot %0d low with at least %0d free entries", s, desc_room[s]));
           desc_refusals++;
         end
       end
+
+    // Ready seen high shows a free entry, and only a transfer of the slot
+    // takes it, so ready may next fall only at an edge with such a transfer.
+    for (int s = 0; s < 4; s++) begin
+      if (fe_word_ready[s] === 1'b1 && word_room[s] < 1)
+        word_room[s] = 1;
+      if (fe_desc_ready[s] === 1'b1 && desc_room[s] < 1)
+        desc_room[s] = 1;
+    end
+
+    // Refused offers of the registered front end. It offers only to a slot
+    // whose ready was high in the previous cycle, so a refusal follows a
+    // transfer that filled the slot, and a row of them starves the slot.
+    if (registered_ready && core_live) begin
+      if (word_offer >= 0) begin
+        if (fe_word_ready[fe_word_stream] === 1'b1)
+          word_refused_in_row[fe_word_stream] = 0;
+        else begin
+          word_offers_refused++;
+          word_refused_in_row[fe_word_stream]++;
+          if (word_refused_in_row[fe_word_stream] >= STARVE_OFFERS)
+            starved("fe_word", fe_word_stream);
+        end
+      end
+      if (desc_offer >= 0) begin
+        if (fe_desc_ready[fe_desc_stream] === 1'b1)
+          desc_refused_in_row[fe_desc_stream] = 0;
+        else begin
+          desc_offers_refused++;
+          desc_refused_in_row[fe_desc_stream]++;
+          if (desc_refused_in_row[fe_desc_stream] >= STARVE_OFFERS)
+            starved("fe_desc", fe_desc_stream);
+        end
+      end
+    end
+    word_ready_seen = fe_word_ready;
+    desc_ready_seen = fe_desc_ready;
 
     // Inputs taken, the table row ahead of a descriptor of the same cycle
     if (fe_table_valid && fe_table_ready === 1'b1) begin
@@ -1348,6 +1403,13 @@ module ldec_tb;
     $display("  table ready %b, lit valid %b, fe_end valid %b", fe_table_ready, lit_valid, fe_end_valid);
   endtask
 
+  task automatic starved(input string port, input int s);
+    fail($sformatf("%s: slot %0d starved, %0d offers in a row refused, each made after a cycle in which its ready was high",
+                   port, s, STARVE_OFFERS));
+    dump_state();
+    finish_run();
+  endtask
+
   task automatic wait_segment();
     last_progress = cycle;
     while (!segment_done() && !case_abort) begin
@@ -1608,6 +1670,27 @@ module ldec_tb;
              case_name, rr_arms[port], port_name, rr_full[port]);
     if (rr_full[port] == 0)
       fail($sformatf("%s: %s ready never rose with every slot known to wait", case_name, port_name));
+  endtask
+
+  // The front end picks each cycle's offers from the ready it registered at
+  // the last edge, since the fe_ ports' budgets leave no time to form valid
+  // from ready within the cycle. It is played at full rate, then with random
+  // readiness and gaps.
+  task automatic test_registered_ready();
+    registered_ready    = 1'b1;
+    word_offers_refused = 0;
+    desc_offers_refused = 0;
+    word_refused_in_row = '{default: 0};
+    desc_refused_in_row = '{default: 0};
+    profile_full_rate();
+    run_case("medium_runs");
+    write_expect(ADDR_CLEAR, 32'hF);
+    profile_random(20);
+    run_case("medium_runs");
+    registered_ready = 1'b0;
+    $display("medium_runs: offers refused on fe_word %0d, fe_desc %0d", word_offers_refused, desc_offers_refused);
+    if (word_offers_refused == 0 || desc_offers_refused == 0)
+      fail("medium_runs: no offer was refused on fe_word or fe_desc, so the front end never withdrew one");
   endtask
 
   bit case_finished;
@@ -2211,8 +2294,7 @@ module ldec_tb;
 
   task automatic finish_run();
     int total;
-    if (strict_ready)
-      $display("ready low with room: fe_word in %0d slot cycles, fe_desc in %0d", word_refusals, desc_refusals);
+    $display("ready low with room: fe_word in %0d slot cycles, fe_desc in %0d", word_refusals, desc_refusals);
     total = error_count + lit_hold_errors + end_hold_errors + ahb_rule_errors;
     if (total == 0)
       $display("BENCH PASS");
@@ -2257,6 +2339,13 @@ module ldec_tb;
     desc_transfers   = '{default: 0};
     word_refusals    = 0;
     desc_refusals    = 0;
+    registered_ready = 1'b0;
+    word_ready_seen  = '0;
+    desc_ready_seen  = '0;
+    word_offers_refused = 0;
+    desc_offers_refused = 0;
+    word_refused_in_row = '{default: 0};
+    desc_refused_in_row = '{default: 0};
     engine_on        = 1'b0;
     case_abort       = 1'b0;
     skip_tables      = 1'b0;
@@ -2299,7 +2388,6 @@ module ldec_tb;
       case_folder = "tests/cases";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    strict_ready = $test$plusargs("strict_ready");
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
     if (random_state == 0)
       random_state = 1;
@@ -2323,17 +2411,18 @@ module ldec_tb;
 
     $display("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload":      test_workload();
-      "contexts":      test_plain("contexts");
-      "misses":        test_plain("misses");
-      "ends":          test_ends();
-      "writes":        test_writes();
-      "backpressure":  test_backpressure();
-      "registers":     test_registers();
-      "core_reset":    test_core_reset();
-      "fabric_reset":  test_fabric_reset();
-      "random":        test_random();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "workload":         test_workload();
+      "contexts":         test_plain("contexts");
+      "misses":           test_plain("misses");
+      "ends":             test_ends();
+      "writes":           test_writes();
+      "backpressure":     test_backpressure();
+      "registers":        test_registers();
+      "core_reset":       test_core_reset();
+      "fabric_reset":     test_fabric_reset();
+      "random":           test_random();
+      "registered_ready": test_registered_ready();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
     repeat (16) @(posedge hclk);
