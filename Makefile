@@ -173,6 +173,16 @@ ECO_SKEW     = ECO_ARGS="-in $(2) -out $(3) -corner slow -margin 10 -skew 1" LEV
                >> $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_skew.log 2>&1 \
                || { tail -20 $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_skew.log; exit 1; }
 
+# Port registers that routing left further than 40 ps from the port
+# registers' mean clock arrival at SS (53 ps is the limit) are brought nearer
+# it by their leaf buffer's threshold voltage (flow/eco.tcl -ports 40).
+ECO_PORTS    = ECO_ARGS="-in $(2) -out $(3) -corner slow -margin 10 -ports 40" LEVEL_SDC=$(CURDIR)/constraints/func.sdc \
+               DONT_USE_CELLS='$(DONT_USE)' openroad -no_splash -no_init -exit -threads $(NUM_CORES) flow/eco.tcl \
+               > $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_ports.log 2>&1 \
+               && openroad -python -no_splash flow/eco_apply.py $(2) $(basename $(3)).swaps $(3) \
+               >> $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_ports.log 2>&1 \
+               || { tail -20 $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_ports.log; exit 1; }
+
 %/5_4_eco_fast.odb: %/5_3_fillcell.odb $(call STAMP,eco)
 	$(call ECO,$(call level,$*),$*/5_3_fillcell.odb,$*/5_4_eco_slow.odb,slow,10)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_slow.log | grep -v '^eco swap'
@@ -182,7 +192,9 @@ ECO_SKEW     = ECO_ARGS="-in $(2) -out $(3) -corner slow -margin 10 -skew 1" LEV
 	grep '^eco resize\( setup\|:.*planned cells\)' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_resize.log
 	$(call ECO_SKEW,$(call level,$*),$*/5_4_eco_resize.odb,$*/5_4_eco_skew.odb)
 	grep '^eco \(skew\|before\|after\)' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_skew.log
-	$(call ECO,$(call level,$*),$*/5_4_eco_skew.odb,$*/5_4_eco_typical.odb,typical,57)
+	$(call ECO_PORTS,$(call level,$*),$*/5_4_eco_skew.odb,$*/5_4_eco_ports.odb)
+	grep '^eco \(ports\|before\|after\)' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_ports.log
+	$(call ECO,$(call level,$*),$*/5_4_eco_ports.odb,$*/5_4_eco_typical.odb,typical,57)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_typical.log | grep -v '^eco swap'
 	$(call ECO,$(call level,$*),$*/5_4_eco_typical.odb,$*/5_4_eco_fast.odb,fast,5)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_fast.log | grep -v '^eco swap'

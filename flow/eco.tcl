@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # openroad takes no script arguments, so they come in the environment:
-#   ECO_ARGS="-in 5_3_fillcell.odb -out 5_4_eco.odb -corner slow|typical|fast -margin PS [-skew 1]"
+#   ECO_ARGS="-in 5_3_fillcell.odb -out 5_4_eco.odb -corner slow|typical|fast -margin PS [-skew 1 | -ports PS]"
 # It writes 5_4_eco.swaps and 5_4_eco.spef; flow/eco_apply.py writes 5_4_eco.odb.
 #
 # The routed wires are extracted with the platform's rules and timed with the
@@ -18,6 +18,9 @@
 # slow with -skew 1: useful skew for the setup misses that swaps and resizes
 #       left, by a slower threshold voltage on the capture register's clock
 #       leaf buffer (below).
+# slow with -ports PS: a port register further than PS from the port
+#       registers' mean clock arrival is brought nearer it by its leaf
+#       buffer's threshold voltage (below).
 # fast: hold misses are repaired the same way, towards slower cells.
 # A miss that swaps cannot mend stays for sign-off to report.
 
@@ -154,7 +157,126 @@ proc leaf_state {net} {
     return [list $launch $hold $clean]
 }
 
-if {$corner eq "slow" && [dict exists $options -skew]} {
+# Port registers to the mean: the port budgets count from the mean clock
+# arrival at the port registers, and each of them must stay within 53 ps of
+# it. Routing can leave one on a slow leaf past that (run 18:
+# u_table_write.ready_q 59.6 ps late at SS in sign-off). A register further
+# from the mean than the limit gets its leaf buffer in the next faster
+# threshold voltage if late (RVT to LVT, LVT to SLVT), or the next slower if
+# early. A swap is kept only if the register comes nearer the mean, the worst
+# setup slack keeps the margin or does not fall, and the leaf keeps the margin
+# as a launch point and 20 ps of hold at this corner (the fast session then
+# judges hold at FF).
+proc clock_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {\S+ clk \^ \(clock} [$path tag]]} {
+            set arrival [expr {[$path arrival] * 1e12}]
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+proc port_offsets {registers} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach name $registers {
+        set arrival [clock_arrival [get_pins $name/CLK]]
+        if {$arrival ne ""} {
+            dict set arrivals $name $arrival
+        }
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set offsets {}
+    dict for {name arrival} $arrivals {
+        dict set offsets $name [expr {$arrival - $mean}]
+    }
+    return [list $mean $offsets]
+}
+
+if {$corner eq "slow" && [dict exists $options -ports]} {
+    set limit [dict get $options -ports]
+    set registers {}
+    foreach port [get_ports {fe_* lit_ready}] {
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""
+                && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+                dict set registers [get_full_name $cell] 1
+            }
+        }
+    }
+    foreach port [get_ports {fe_*_ready fe_table_ready fe_end_valid fe_end_stream* fe_end_bit* lit_*}] {
+        foreach pin [get_fanin -to $port -startpoints_only -flat] {
+            if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""
+                && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+                dict set registers [get_full_name $cell] 1
+            }
+        }
+    }
+    set registers [dict keys $registers]
+    lassign [port_offsets $registers] mean offsets
+    set spread [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]
+    puts [format "eco ports before: %d port registers, mean arrival %.1f ps, furthest %.1f ps from it" \
+              [llength $registers] $mean $spread]
+    set faster [dict create R L L SL]
+    set slower [dict create SL L L R]
+    set swapped 0
+    set tried {}
+    dict for {name offset} $offsets {
+        if {abs($offset) <= $limit} {
+            continue
+        }
+        set clock_net [get_nets -of_objects [get_pins $name/CLK]]
+        set buffer [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction==output"]]
+        set master [get_property $buffer ref_name]
+        if {[dict exists $tried [get_full_name $buffer]]} {
+            continue
+        }
+        dict set tried [get_full_name $buffer] 1
+        set twins [expr {$offset > 0 ? $faster : $slower}]
+        if {![regexp {^(BUF\w+_ASAP7_75t_)(SL|L|R)$} $master -> stem vt] || ![dict exists $twins $vt]
+            || [get_lib_cells -quiet */${stem}[dict get $twins $vt]] eq ""} {
+            puts [format "eco ports: %s %+.1f ps from the mean, clocked by %s (%s), which has no twin that way; left" \
+                      $name $offset [get_full_name $buffer] $master]
+            continue
+        }
+        set target ${stem}[dict get $twins $vt]
+        set worst_before [slack_ps max]
+        lassign [leaf_state $clock_net] launch_before hold_before clean
+        remember $buffer
+        replace_cell $buffer $target
+        set worst_after [slack_ps max]
+        lassign [leaf_state $clock_net] launch_after hold_after clean
+        lassign [port_offsets $registers] mean_after offsets_after
+        set offset_after [dict get $offsets_after $name]
+        set line [format "%s %s -> %s: %s %+.1f -> %+.1f ps from the mean, worst %.1f -> %.1f ps, leaf launch %.1f -> %.1f ps, leaf hold %.1f -> %.1f ps" \
+                      [get_full_name $buffer] $master $target $name $offset $offset_after $worst_before $worst_after \
+                      $launch_before $launch_after $hold_before $hold_after]
+        if {abs($offset_after) < abs($offset) && ($worst_after >= $margin || $worst_after >= $worst_before)
+            && $launch_after >= $margin && $hold_after >= 20.0} {
+            puts "eco ports swap: $line"
+            set offsets $offsets_after
+            incr swapped
+        } else {
+            replace_cell $buffer $master
+            slack_ps max
+            puts "eco ports: refused $line"
+        }
+    }
+    lassign [port_offsets $registers] mean offsets
+    set spread [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]
+    puts "eco ports: $swapped clock leaf buffers swapped"
+    puts [format "eco ports after: mean arrival %.1f ps, furthest %.1f ps from it" $mean $spread]
+    report_state "after"
+} elseif {$corner eq "slow" && [dict exists $options -skew]} {
     set slower [dict create SL L L R]
     set skewed 0
     set tried {}
