@@ -383,7 +383,7 @@ signoff-ldec: $(LDEC)/6_final.gds
 	    > $(CHECKS)/signoff.log 2>&1 & signoff_job=$$!; \
 	$(MAKE) --no-print-directory rtl-miter rtl-miter-fault > $(CHECKS)/rtl_miter.log 2>&1 & miter_job=$$!; \
 	$(MAKE) --no-print-directory views > $(CHECKS)/views.log 2>&1 || { status=1; echo "views FAIL"; }; \
-	grep -E '^VIEWS' $(CHECKS)/views.log; \
+	grep -E '^VIEWS' $(CHECKS)/views.log || status=1; \
 	$(MAKE) --no-print-directory check-views-fault || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	TARGETS_DB=$(LDEC)/6_final.odb openroad -no_splash -no_init -exit -threads 1 scripts/check_targets.tcl \
@@ -395,7 +395,7 @@ signoff-ldec: $(LDEC)/6_final.gds
 	bash scripts/check_reset_x.sh . $(CHECKS)/reset_x || status=1; \
 	bash scripts/prove_write_hold.sh . $(CHECKS)/write_hold || status=1; \
 	wait $$miter_job || { status=1; echo "rtl miter FAIL"; }; \
-	grep -E '^RTL MITER|refused' $(CHECKS)/rtl_miter.log; \
+	grep -E '^RTL MITER|refused' $(CHECKS)/rtl_miter.log || status=1; \
 	wait $$signoff_job || status=1; \
 	tail -40 $(CHECKS)/signoff.log; \
 	echo "make signoff-ldec: status $$status"; \
@@ -409,12 +409,12 @@ signoff-narrow: $(NARROW)/6_final.gds $(LDEC)/6_final.gds
 	signoff run signoff/ldec_narrow.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ldec_narrow_full \
 	    > $(CHECKS)/signoff_narrow.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory narrow-views > $(CHECKS)/views_narrow.log 2>&1 || { status=1; echo "narrow views FAIL"; }; \
-	grep -E '^VIEWS' $(CHECKS)/views_narrow.log; \
+	grep -E '^VIEWS' $(CHECKS)/views_narrow.log || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-narrow CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory compare-pins PIN_STAGE=6_final || status=1; \
 	bash scripts/check_rtl_miter.sh $(NARROW)/6_final.v $(CHECKS)/rtl_miter_narrow_final \
 	    > $(CHECKS)/rtl_miter_narrow.log 2>&1 || { status=1; echo "rtl miter (ldec_narrow) FAIL"; }; \
-	grep -E '^RTL MITER' $(CHECKS)/rtl_miter_narrow.log; \
+	grep -E '^RTL MITER' $(CHECKS)/rtl_miter_narrow.log || status=1; \
 	python3 scripts/scan_shift.py --netlist $(NARROW)/6_final.v --chains $(SCAN_CHAINS) --names flow/register_names.tsv --jobs 4 \
 	    --out $(CHECKS)/scan_shift_narrow || status=1; \
 	tail -40 $(CHECKS)/signoff_narrow.log; \
