@@ -85,13 +85,9 @@ make compare-pins writes the pin list of each revision from its database
 and compares them with scripts/compare_pins.py. It fails if a south, west or
 east pin changes layer or coordinates, if a north pin changes layer or x, if
 the north order differs, if a pin is added or lost, or if any pin sits on
-the east edge. It was run on the final databases of both revisions inside
-make signoff-narrow (run 10: ldec's database of run 09, ldec_narrow's of
-run 10), and again in runs 12b and 13b with make compare-pins
-PIN_STAGE=6_final (ldec's database of run 09, ldec_narrow's of runs 12b and
-13b), inside make signoff-narrow of the release build (run 15, commit
-368dc24), and inside make signoff with the release bars (run 17, commit
-0a17bab). Every check passed each time for all 669 pins, the two supply pins included:
+the east edge. It ran on the final databases of both revisions inside make
+signoff-narrow of run 18 (commit 5fdba3d), and every check passed for all
+669 pins, the two supply pins included:
 the same 669 pins, 138 south and 131 west pins with the same layer and
 coordinates, 398 north pins with the same layer, x and order, 99 supply
 shapes with the same layer and x, and no pin on the east edge. make compare-pins-fault shows that a list with one south pin
@@ -118,18 +114,17 @@ listed below.
 ============ ============== ============== ==================================
 revision     VDD points     VSS points     IR drop
 ============ ============== ============== ==================================
-ldec         34 (2 rows)    32 (2 rows)    2.67% VDD, 2.63% VSS in run 09
-ldec_narrow  34 (2 rows)    32 (2 rows)    2.54% VDD, 2.74% VSS in run 13b;
-                                           run 10: VSS 4.50% with the first
-                                           row only, 3.009% with both
+ldec         34 (2 rows)    32 (2 rows)    2.66% VDD, 2.90% VSS in run 18
+ldec_narrow  34 (2 rows)    32 (2 rows)    VSS 3.05% in run 18, over the
+                                           limit (2.74% in runs 13b to 17)
 ============ ============== ============== ==================================
 
 The centres of the VSS pads at y = 100 um lie 1.18 um past the north edge
 of ldec_narrow's 98.82 um die, and the pads cover its top 6.8 um, so that
-row feeds the VSS straps at their north ends (y = 96.669 um). In run 10
-ldec_narrow's VSS drop missed the 3% limit by 0.009 points at the delay
-buffers of its field clock branches (x = 262 um); run 11's tree stands them
-4 um apart, and the sign-offs of runs 12b and 13b read 2.74% there. The IR drop limit of 3% per rail is
+row feeds the VSS straps at their north ends (y = 96.669 um). ldec_narrow's
+VSS drop peaks at the clock buffers of its field branches (x = 262 um): 3.05%
+in run 18, over the limit and not signed off, against 2.74% in runs 13b to
+17. The IR drop limit of 3% per rail is
 the block's own share, from the bumps to the cells, and the chip budgets the
 drop above the bumps. Each SRAM is taken at 3 mW.
 
@@ -237,41 +232,42 @@ on a written model.
 Checks of each view
 -------------------
 
-The table below gives what each view has been checked against. Run 17 wrote
-the views of both revisions from the release build of commit 0a17bab (one
-``make signoff SIGNOFF_ARGS=--release`` in a clean checkout; ``make views``
-inside ``make signoff-ldec`` and ``make narrow-views`` inside ``make
-signoff-narrow``), and the sign-off runs of that build covered the files
-named below. scripts/check_views.py, which both view targets run, reads
+The table below gives what each view has been checked against. Run 18 wrote
+ldec's views from the build of commit 5fdba3d (``make views`` inside ``make
+signoff-ldec``), and that build's sign-off covered the files named below.
+ldec_narrow is not signed off on that build (hold, port-register arrival and
+VSS drop missed), so its views of run 18 must not be handed over; the column
+gives what its sign-off had passed when the run was recorded. scripts/check_views.py, which both view targets run, reads
 the two Liberty models, the LEF abstract and the pin list of a revision:
 every delay arc of the FF model must be faster than the same arc of the SS
 model (a model written with both corners loaded carries the slow delays),
 every output must have an arc from a clock edge in both models, and the
 models, the LEF and the pin list must name the same ports. It fails on a
 file or line that it cannot read, and ``make check-views-fault`` shows it
-refusing ldec's SS model copied under the FF model's name. On run 17's ldec
+refusing ldec's SS model copied under the FF model's name. On run 18's ldec
 views it counted 669 ports, 231 outputs, 462 delay tables and 1,693
-constraint tables (run 16, the same database); clk to an output takes at
-most 1,085 ps at SS and 636.3 ps at FF (fe_table_ready). In the netlists every register
-carries its RTL register's name (the specification, register names); four
-registers keep generated names (_89078_ to _89081_).
+constraint tables; clk to an output takes at most 1,114 ps at SS and 656.8
+ps at FF (fe_word_ready[3]). In the netlists every register carries its RTL
+register's name (the specification, register names); four registers keep
+generated names (_89206_ to _89209_), the data bits that synthesis
+registered in place of the address of utf8_last's case table.
 
 ================= ================================= ===================== ======================
 view              checked against                   ldec                  ldec_narrow
 ================= ================================= ===================== ======================
-GDS               sign-off DRC and LVS              run 17, passed        run 17, passed
-LEF abstract      port names against both Liberty   run 17, passed        run 17, passed
+GDS               sign-off DRC and LVS              run 18, passed        lvs passed, drc open
+LEF abstract      port names against both Liberty   run 18, passed        not written
                   models and the pin list
                   (check_views.py); not its
                   shapes or obstructions
-Liberty SS and FF check_views.py: FF faster than SS run 17, passed        run 17, passed
+Liberty SS and FF check_views.py: FF faster than SS run 18, passed        not written
                   on every delay arc, a clock-edge
                   arc to every output, the ports
                   of the LEF and the pin list
-netlist           sign-off gatesim, equiv and rtl   run 17, passed        run 17, passed
+netlist           sign-off gatesim, equiv and rtl   run 18, passed        equiv, rtl passed
 SPEF              nothing yet (sign-off extracts    not checked           not checked
                   its own parasitics)
-SDC               sign-off sdc, constrained and     run 17, passed        run 17, passed
+SDC               sign-off sdc, constrained and     run 18, passed        run 18, passed
                   exceptions
 pin list          compare_pins.py against ldec      final, passed         final, passed
 ================= ================================= ===================== ======================

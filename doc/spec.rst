@@ -255,15 +255,15 @@ Register names
 
 Every register of the final netlist carries the name of its RTL register, so
 that the netlist and the RTL pair by name register by register. Synthesis
-names 208 registers otherwise: it joins the words of the unpacked arrays of
-the turn (remaining, cand_tree, cand_valid, block_type, a_link) into one wide
-word, so that word 3 bit 18 of remaining becomes bit 93 of word 0, and it
-leaves the six registers of map2_context with generated names. After the ECO
+names 202 registers otherwise: it joins the words of the unpacked arrays of
+the turn (remaining, cand_tree, cand_valid, a_link) into one wide word, so
+that word 3 bit 18 of remaining becomes bit 93 of word 0, and it leaves the
+six registers of map2_context with generated names. After the ECO
 stages each of them takes the RTL's name (flow/rename_registers.py, from the
 table flow/register_names.tsv, which scripts/register_names.sh writes from a
 pairing of the synthesized netlist with the RTL read word by word). Nothing
-but the names changes. Four registers keep generated names (_89078_ to
-_89081_): synthesis turns a case table into a ROM (proc_rom) and holds them
+but the names changes. Four registers keep generated names (_89206_ to
+_89209_): synthesis turns a case table into a ROM (proc_rom) and holds them
 as its read register, and the word-by-word pairing finds no RTL register of
 the same function for them.
 

@@ -49,6 +49,10 @@ run  level          commit       stage reached         WNS      TNS       hold  
 16b  ldec_narrow    d38be7e      detailed route, lost  \-       \-        \-      \-       6,499  \-       16_rebuild_and_release.rst
 17a  ldec           0a17bab      make signoff, release +11.7    0         +5.6    0        0      12,583   16_rebuild_and_release.rst
 17b  ldec_narrow    0a17bab      make signoff, release +6.4     0         +0.3    0        0      13,073   16_rebuild_and_release.rst
+18a  ldec           11d63a8      global route          +8.9     0         -5.0    0        \-     \-       18_ready_mend_and_relayout.rst
+18b  ldec           5fdba3d      GDS, ECO, sign-off    +10.2    0         +2.4    0        0      12,875   18_ready_mend_and_relayout.rst
+18c  ldec_narrow    11d63a8      global route          +1.4     0         +14.5   0        \-     \-       18_ready_mend_and_relayout.rst
+18d  ldec_narrow    5fdba3d      GDS, ECO, sign-off    +10.2    0         -45.3   0        0      \-       18_ready_mend_and_relayout.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -83,6 +87,14 @@ Run 16b's detailed route was lost with the machine's restart after its
 second pass (the DRC column). Run 17's figures are sign-off's own, from one
 ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of commit
 0a17bab (SIGNOFF PASS for both revisions with the release bars).
+
+Run 18 laid both revisions out again after the RTL change of commit 11d63a8,
+from an empty build folder. Runs 18a and 18c give the flow's own report at
+the end of global route. Run 18b's figures are sign-off's own, from ``make
+signoff-ldec SIGNOFF_ARGS=--record`` (SIGNOFF PASS), with the port-register
+ECO session of commit 5fdba3d. Run 18d's are sign-off's own from ``make
+signoff-narrow SIGNOFF_ARGS=--record`` (SIGNOFF FAIL: hold missed at every
+corner), and its DRC column counts the router's last pass.
 
 Run 07a used commit 3927366's flow/macros.tcl without its partial blockages
 (banks paired by copy only); 07b used the commit as it stands.

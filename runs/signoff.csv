@@ -1,18 +1,18 @@
 name,figure,value
 ldec,bench_literals_per_kcycle,2003
-ldec,cell_area_um2,12583.1
+ldec,cell_area_um2,12874.9
 ldec,core_area_um2,55358.4
 ldec,die_area_um2,58126.7
 ldec,excepted_endpoints,3512
 ldec,exceptions,16
-ldec,hold_slack_ns,0.0056
+ldec,hold_slack_ns,0.002369
 ldec,max_delays_ns,5.0666
 ldec,period_ns,1.0666
-ldec,power_mw,91.5917
-ldec,setup_slack_ns,0.01173
-ldec,synth_cells,56573
+ldec,power_mw,92.3659
+ldec,setup_slack_ns,0.010241
+ldec,synth_cells,56637
 ldec,timed_endpoints,82604
-ldec,wire_length_um,939089
+ldec,wire_length_um,850259
 ldec_narrow,bench_literals_per_kcycle,2003
 ldec_narrow,cell_area_um2,13072.9
 ldec_narrow,core_area_um2,50325.8

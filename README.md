@@ -2,116 +2,113 @@
 
 Orihuela-LDEC (level `ldec`) is the literal decoder slice of a web-decompression SmartNIC. It decodes the literal runs
 of four interleaved Brotli streams (RFC 7932) and packs the literals into 128-bit words for the copy engine, at up to
-two literals per cycle. It is built flat on ASAP7 at 937.5 MHz, with about 56,000 standard cells and twelve
+two literals per cycle. It is built flat on ASAP7 at 937.5 MHz, with about 57,000 standard cells and twelve
 fakeram_256x128 macros in a long 5:1 outline. A narrowed revision, `ldec_narrow`, lays out the same netlist in an
 outline that gives up a strip along the north edge.
 
 ![ldec after routing](runs/ldec_routed.png)
 
-*ldec routed (run 17, commit 0a17bab; scripts/layout_picture.py writes this picture byte for byte from the final
-databases of runs 17, 16, 15 and 09): macros in blue, scan flops in orange, other cells in green, pins in red. The six facing macro
+*ldec routed (run 18, commit 5fdba3d; scripts/layout_picture.py writes this picture from the final database): macros in blue, scan flops in orange, other cells in green, pins in red. The six facing macro
 pairs stand flush with the south edge at the east end.*
 
 ![ldec_narrow after routing](runs/ldec_narrow_routed.png)
 
-*ldec_narrow routed (run 17, commit 0a17bab; the same picture byte for byte as those of runs 15 and 13b), in the same colours:
+*ldec_narrow routed (run 18, commit 5fdba3d; not signed off, hold missed), in the same colours:
 98.82 um high against ldec's 108.27 um.*
 
 ## Status
 
-**Release 1.0: both revisions signed off, with the release bars.** One `make signoff SIGNOFF_ARGS=--release`, run in
-a clean checkout of commit 0a17bab (git clone, build/ linked to an empty folder) placed beside the project's lock
-folder so that the lock check compares, built both revisions from nothing to GDS and signed them off (run 17,
-runs/16_rebuild_and_release.rst). `signoff run --release` (signoff 1.6d) printed **SIGNOFF PASS** for ldec (29
-checks passed; not applicable: frozen, antenna, rebuilt, levels, faults) and for ldec_narrow (30 passed; not applicable: antenna, rebuilt, levels, faults). The record check compared
-each run's figures with runs/signoff.csv, which holds run 15's record (`--record`, commit 368dc24; the tool takes
-`--record` and `--release` only apart), and passed for both. The make ended with status 0, every own check in it having passed. The release commit
-is the one that records run 17 in this file; it differs from 0a17bab in documents and run records only.
+**ldec signed off on the RTL of commit 11d63a8; ldec_narrow not yet (run 18).** The word buffer and the descriptor
+queue now reserve an entry for the transfer captured at an edge only when one was offered to the slot, so that
+fe_word_ready and fe_desc_ready stay high while the slot has room (interface specification, sections 4 and 5). The
+changed netlist was laid out again for both revisions from an empty build folder (runs/18_ready_mend_and_relayout.rst).
+`signoff run signoff/ldec.toml --record` (signoff 1.6d, inside `make signoff-ldec SIGNOFF_ARGS=--record`, which
+renewed ldec's rows of runs/signoff.csv) printed **SIGNOFF PASS** for ldec (28 checks passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record, the last because --record writes the figures instead of comparing them), and the target's own checks passed (run by hand with the target's commands, after its recipe had stopped on a views step that a concurrent make broke; commit 33eeeb7 mends the recipe). ldec's databases were built with the flow of
+commit 5fdba3d; commit 33eeeb7 after it changes only the Makefile's sign-off recipes, and the commits after that
+documents and run records.
 
-How run 17 was built, on 15 cores and 47 GB on 12 threads a stage: synthesis to ldec's global route in 46 min;
-ldec's detailed route 1 h 39 min (peak 40.3 GB), beside ldec_narrow's placement, tree and global route; ldec_narrow's
-detailed route 2 h 28 min after ldec's had ended (peak 41.6 GB), beside ldec's ECO stages, finish and GDS; then
-ldec's sign-off with its own checks (23:13 to 23:42, 29 min) and ldec_narrow's (23:42 to 00:10, 28 min, then its own checks to 00:20). From the empty
-folder to the end: 18:03 to 00:20, 6 h 16 min. ldec's databases are byte for byte run 16's at every stage compared (synthesis, global placement, tree, global
-route, after the ECO stages, final), and both layout pictures are byte for byte those of run 15; every figure that
-runs/signoff.csv records of run 15 came out the same for both revisions.
+**ldec_narrow misses hold on the new layout.** Its detailed route ended clean, but after the ECO stages hold at FF
+stands at -45.3 ps in sign-off (18 endpoints; -36.3 ps at TT and -21.6 ps at SS) (u_turn.cursor[1][5] to u_turn.cursor[2][5]): the launch registers of these paths hang on leaves that flow/clock_balance.tcl
+retapped from an early branch of the macro field's tree (302 ps at FF), and their captures on the register tree
+(389 ps). Global route had given the same revision +14.5 ps of hold with estimated parasitics. The threshold-voltage
+swaps of the ECO cannot cover 45 ps; the item stands in signoff/pending, and the next layout of ldec_narrow must
+balance those leaves or buffer the paths. Its sign-off also missed the port registers' arrival (57.1 ps at SS on a packer lane register, against 53.3) and VSS drop (3.05% against 3%); signoff/pending lists all three. The last signed-off ldec_narrow is release 1.0's (run 17,
+commit 0a17bab, with the release bars), on the RTL before the change, so ldec_narrow's hand-off views of this build
+must not be used.
 
-The rtl check had stayed open in every earlier sign-off: synthesis names the registers of the turn's unpacked arrays
-as bits of one wide word (u_turn.remaining[0][93] for the RTL's remaining[3][18]) and six others by generated names,
-and the check left them, and about 80 registers that keep their RTL names, without a partner. The flow now gives those 208 registers the RTL's names after the ECO stages
-(flow/rename_registers.py, from flow/register_names.tsv, which scripts/register_names.sh writes from the miter's
-pairing with the RTL read word by word), and nothing else changes; the check then proved all 19,517 registers, 1,668
-macro inputs and 215 outputs equal to the RTL in both revisions.
+How run 18 was built, on 15 cores and 47 GB, 12 threads a stage: synthesis to ldec's global route in 58 min (global
+route alone 51 min, most of it hold repair on 1,513 endpoints); ldec's detailed route 1 h 27 min (peak 39.2 GB),
+beside ldec_narrow's placement, tree and global route; ldec_narrow's detailed route 2 h 43 min after ldec's (passes
+39,186, 6,305, 4,731, 181, 23, 1, 1 and 0). The clocks check first failed on ldec's fe_table_ready register, 59.6
+ps from the port registers' mean arrival at SS against 53.3, and a new ECO session (flow/eco.tcl -ports 40, commit
+5fdba3d) swapped its leaf clock buffer to SLVT; ldec's ECO stages, finish and GDS were run again with it, and
+ldec_narrow's ran with it from the start (no swap there, the furthest port register 23.7 ps from the mean).
 
-The project's own checks in run 17 passed for both revisions: the RTL miter (80,967 points, synthesized and final
-netlists; a planted fault refused), the scan shift of every chain (a cut chain refused), the four-state reset check,
-the write-data hold proof, the floorplan checks (ldec_narrow's against ldec), the threshold-voltage and cell-count
-check, the comparison of the two final pin lists, and the views of both revisions (build/views/) with scripts/check_views.py (the Liberty models at SS and FF against
-each other, the LEF and the pin list; a fast model with the slow delays refused).
+The project's own checks passed for ldec: the RTL miter (80,967 points, synthesized and final netlists; a planted
+fault refused), the scan shift of every chain (a cut chain refused), the four-state reset check, the write-data hold
+proof, the floorplan check, the threshold-voltage and cell-count check, the views with scripts/check_views.py (a fast
+model with the slow delays refused), and the input ready rule (scripts/check_ready_rule.sh, with its planted fault).
+For ldec_narrow only the pin-list comparison had run when this build was recorded (passed: the same 669 pins, south and west pins in place, north pins in ldec's order).
+
+Every ECO stage of the flow (flow/eco.tcl, flow/eco_resize.tcl) ran again on the new layout, so no script or patch
+that served only the earlier layout is kept outside the build.
 
 **RTL freeze: commit 55dd8b4.** An RTL change after it names its reason (a report, a review finding or a failing
-test) in its commit. One failing test now gives such a reason: the input ready rule (below).
+test) in its commit. Commit 11d63a8 is the one such change, for the input ready rule above.
 
-The figures below are from run 17's sign-off of ldec (`make signoff SIGNOFF_ARGS=--release`, commit 0a17bab). Run
-17's ldec is run 15's layout, and run 09's with 208 registers renamed: the final database is byte for byte run 16's,
-the database after the ECO stages byte for byte run 09's, and every figure that runs/signoff.csv records of run 15
-came out the same (the record check passed).
+The figures below are from run 18's sign-off of ldec (`make signoff-ldec SIGNOFF_ARGS=--record`, databases of commit
+5fdba3d).
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | +11.7 ps (func; map2_context[1] to g_stream[3].g_copy[0]'s addr_in[1]), sign-off's timing on extracted parasitics; macro paths are estimates (typical-only SRAM view, 10% derate) | 17 | 0a17bab |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +5.6 ps (FF, u_context_map.g_row[72].trees[89] to trees[84]; +14.8 ps at SS), extracted | 17 | 0a17bab |
-| port registers' clock arrival | within 53 ps of the mean | 39.7 ps at SS, 28.3 at TT, 28.0 at FF | 17 | 0a17bab |
-| clock-pin slew at TT | at most 60 ps | 48.3 ps (u_context_map.g_row[65].trees[27]) | 17 | 0a17bab |
-| clock insertion at SS | mean at most 520 ps (specification) | 507.9 ps, spread 257.8 ps (sign-off's clock figures), extracted | 17 | 0a17bab |
-| slew at SS | at most 320 ps | 0 pins over; worst place12176/A 318.0 ps, after the ECO's resize to BUFx5 | 17 | 0a17bab |
-| throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 17 | 0a17bab |
-| cells | about 50,000 (estimate) | 56,573 synthesized (INPUT_DEPTH 2, the smallest depth); 70,220 in the final layout with taps, fill not counted | 17 | 0a17bab |
-| starting utilization | 50% (ldec), 55% (ldec_narrow) | 50.0% at the floorplan; placement density target 0.40 | 17 | 0a17bab |
-| signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 939.1 mm, 0 router violations; routing, drc and lvs passed | 17 | 0a17bab |
-| static IR drop | at most 3% per rail | 2.67% on VDD, 2.63% on VSS | 17 | 0a17bab |
-| power at TT | estimate | 91.6 mW (SRAM power from Liberty: an estimate) | 17 | 0a17bab |
-| coverage | 90% of lines and branches | 99.57% and 99.66% | 17 | 0a17bab |
-| mutants | 26 of 30, 14 of 20 in control | passed (one survivor, 5, an entry bit that is stored and never decoded) | 17 | 0a17bab |
-| netlist against the RTL | rtl check | passed: 19,517 registers, 1,668 macro inputs and 215 outputs proved equal; own miter: 80,967 points equal, synthesized and final netlists, a planted fault refused | 17 | 0a17bab |
-| die area goal | at most 58,130 um2 | 58,127 um2 | 17 | 0a17bab |
+| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | +10.2 ps (func; map2_context[1] to g_stream[1].g_copy[0]'s addr_in[2]), sign-off's timing on extracted parasitics; macro paths are estimates (typical-only SRAM view, 10% derate) | 18 | 5fdba3d |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +2.4 ps (FF, g_stream[1].u_word_buffer.g_entry[1].data[122] to u_turn.w1_bits[58]; +11.2 ps at SS), extracted | 18 | 5fdba3d |
+| port registers' clock arrival | within 53 ps of the mean | 50.8 ps at SS, 48.1 at TT, 47.8 at FF (u_table_write.ready_q, after the ECO's SLVT leaf buffer) | 18 | 5fdba3d |
+| clock-pin slew at TT | at most 60 ps | 50.5 ps (u_context_map.g_row[58].trees[28]) | 18 | 5fdba3d |
+| clock insertion at SS | mean at most 520 ps (specification) | 512.0 ps, spread 197.2 ps (sign-off's clock figures), extracted | 18 | 5fdba3d |
+| slew at SS | at most 320 ps | 0 pins over; worst place13590/A 297.8 ps | 18 | 5fdba3d |
+| throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 18 | 5fdba3d |
+| cells | about 50,000 (estimate) | 56,637 synthesized (INPUT_DEPTH 2, the smallest depth); 74,732 in the final layout with taps, fill not counted | 18 | 5fdba3d |
+| starting utilization | 50% (ldec), 55% (ldec_narrow) | 50.0% at the floorplan; placement density target 0.40 | 18 | 5fdba3d |
+| signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 850.3 mm, 0 router violations; routing, drc and lvs passed | 18 | 5fdba3d |
+| static IR drop | at most 3% per rail | 2.66% on VDD, 2.90% on VSS | 18 | 5fdba3d |
+| power at TT | estimate | 92.4 mW (SRAM power from Liberty: an estimate) | 18 | 5fdba3d |
+| coverage | 90% of lines and branches | 99.57% and 99.66% | 18 | 5fdba3d |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 caught (one survivor, 5, an entry bit that is stored and never decoded) | 18 | 5fdba3d |
+| input ready rule | ready high while the slot has room | no cycle of ready low with room in any bench run; registered_ready decodes every stream, and starves a slot with the old reservation (tests/cases/ready_reserved_on_own_value.patch) | 18 | a2e39ae |
+| netlist against the RTL | rtl check | passed: 19,517 registers, 1,668 macro inputs and 215 outputs proved equal; own miter: 80,967 points equal, synthesized and final netlists, a planted fault refused | 18 | 5fdba3d |
+| die area goal | at most 58,130 um2 | 58,127 um2 | 18 | 5fdba3d |
 
-Closed for ldec (run 17): the specification (doc/), the reference model and vectors, the RTL at full size, the
+Closed for ldec (run 18): the specification (doc/), the reference model and vectors, the RTL at full size, the
 testbench, coverage and mutants, gate-level simulation of both netlists, the four-state reset check, constraints for
 both modes with the proven write-data hold exception, scan stitching and the scan shift of every chain on the final
 netlist, the clock tree (insertion, port skew and clock-pin slew), routing with no violation, setup and hold at every
-corner, slew and capacitance, IR drop, drc and lvs on the final layout, the rtl check and the RTL miter, the hand-off
-views, and the pin-list comparison of both revisions' final databases.
+corner, slew and capacitance, IR drop, drc and lvs on the final layout, the rtl check and the RTL miter, and the
+hand-off views.
 
-Left open or thin for ldec: detailed routing's first pass (28,242 violations) stays far from the closure plan's 5,000,
-although routing ends clean (1 h 39 min in run 17); the BUFx5 that the ECO put on place12176's net leaves 2 ps of slew margin.
+Left open or thin for ldec: hold at FF has 2.4 ps and the port registers' arrival 2.5 ps of margin; detailed
+routing's first pass (26,222 violations) stays far from the closure plan's 5,000, although routing ends clean.
 
-ldec_narrow, run 17 (commit 0a17bab; `make signoff-narrow` inside `make signoff SIGNOFF_ARGS=--release`; the layout of
-runs 15 and 13b, whose picture it repeats byte for byte, and the figures that runs/signoff.csv records of run 15):
+ldec_narrow, run 18 (`make signoff-narrow SIGNOFF_ARGS=--record`, databases of commit 5fdba3d, the same netlist as
+ldec's):
+
+The table below gives ldec_narrow's sign-off of run 18; the run had not ended when these figures were taken
+(gate-level simulation, drc's verdict and the goals were still running, and the own checks of `make
+signoff-narrow` other than the pin-list comparison had not started).
 
 | target | requirement | measured | status | run | commit |
 |---|---|---|---|---|---|
-| setup at SS | slack at least 0 | +6.4 ps, u_turn.prev1[1][3] to u_turn.c2_b_tree[4] (the C2 path; macro paths are estimates) | passed | 17 | 0a17bab |
-| hold at FF | slack at least 0 | +0.3 ps, u_table_write.g_pair[1].row[6] to g_stream[2].g_copy[0]'s addr_in[6] (an estimate: SRAM pin) | passed | 17 | 0a17bab |
-| slew at SS | at most 320 ps | 0 pins over; worst 308.0 ps (u_context_map.g_row[26].trees[68] SI) | passed | 17 | 0a17bab |
-| clock-pin slew at TT | at most 60 ps | 56.3 ps (u_context_map.g_row[51].trees[14]) | passed | 17 | 0a17bab |
-| port registers' clock arrival | within 53 ps of the mean | 27.4 ps at SS, 30.6 at TT, 33.0 at FF | passed | 17 | 0a17bab |
-| static IR drop | at most 3% per rail | VDD 2.54%, VSS 2.74% | passed | 17 | 0a17bab |
-| routing, drc, lvs | clean | router 0 violations (first pass 39,426; 2 h 28 min in run 17); routing, drc and lvs passed | passed | 17 | 0a17bab |
-| same netlist as ldec | frozen logic and pin order | frozen passed (0 changes); own miter on the final netlist: 80,967 points equal | passed | 17 | 0a17bab |
-| rtl check | pass | 19,517 registers, 1,668 macro inputs and 215 outputs proved equal to the RTL | passed | 17 | 0a17bab |
-| pin lists | ldec's pins, north moved down | compare_pins.py on the final databases: the same 669 pins; 138 south and 131 west pins keep layer and coordinates, 398 north pins keep layer, x and order; no east pin | passed | 17 | 0a17bab |
-| die area goal | at most 53,060 um2 | 53,053 um2 | passed | 17 | 0a17bab |
-| power at TT | estimate | 95.2 mW (SRAM power from Liberty: an estimate) | \- | 17 | 0a17bab |
-
-ldec_narrow's margins are thin: 6.4 ps of setup and 0.3 ps of hold, both reached by useful skew in the ECO (commit
-ed3e8fd: a register leaf's clock buffer in its next slower threshold voltage, later at the capture register for the
-setup miss and at the launch register for the hold misses, each kept only inside guards on the leaf's other paths;
-runs/13_narrow_route_and_useful_skew.rst). Any change of the layout may take them.
-
-A known miss of the testbench stays in: with one of two entries taken, the frozen RTL holds fe_word_ready and
-fe_desc_ready low for a cycle while the slot has room (scripts/check_ready_rule.sh, which CI requires to fail until
-the RTL changes). It is the one row left in signoff/pending.
+| setup at SS | slack at least 0 | +10.2 ps, u_turn.c1_a_entry[8] to g_stream[2].g_copy[1]'s SRAM (an estimate: SRAM pin) | passed | 18 | 5fdba3d |
+| hold at SS, TT and FF | slack at least 0 | -45.3 ps at FF (18 endpoints), -36.3 at TT, -21.6 at SS; u_turn.cursor[1][5] to u_turn.cursor[2][5] | **missed** | 18 | 5fdba3d |
+| port registers' clock arrival | within 53 ps of the mean | 57.1 ps at SS (g_stream[1].u_packer.g_lane[1].lane[0], 2 of 2,082 over) | **missed** | 18 | 5fdba3d |
+| static IR drop | at most 3% per rail | VSS 3.05% (x = 262 um), VDD passed | **missed** | 18 | 5fdba3d |
+| slew, capacitance, clock-pin slew | Liberty and SDC limits | electrical passed | passed | 18 | 5fdba3d |
+| routing, lvs | clean | router 0 violations (first pass 39,186; 2 h 43 min); routing and lvs passed | passed | 18 | 5fdba3d |
+| same netlist as ldec | frozen logic and pin order | frozen passed | passed | 18 | 5fdba3d |
+| rtl check | pass | passed | passed | 18 | 5fdba3d |
+| pin lists | ldec's pins, north moved down | `make compare-pins PIN_STAGE=6_final` on the final databases: the same 669 pins; 138 south and 131 west pins keep layer and coordinates, 398 north pins keep layer, x and order; no east pin | passed | 18 | 5fdba3d |
+| die area goal | at most 53,060 um2 | 53,053 um2 (the outline of release 1.0) | \- | 18 | 5fdba3d |
 
 ## Tools
 
@@ -125,7 +122,8 @@ It checks that tests/cases/ is what model/gen_vectors.py writes and replays ever
 `signoff run signoff/ldec.toml --only lock,design,bench,coverage,mutants`, the four-state reset check with its planted
 fault, the k-induction proof behind the write-data hold exception with its planted fault, the flow through global placement of both outlines with `signoff run --early`, the floorplan check and the
 comparison of the two pin lists (with a bad list refused), the threshold-voltage and cell-count check on the placed
-design, and the input ready rule (scripts/check_ready_rule.sh), which must still fail as a known miss.
+design, and the input ready rule (scripts/check_ready_rule.sh: the ends and registered_ready runs with no cycle of
+ready low while a slot has room), which must pass, and must refuse tests/cases/ready_reserved_on_own_value.patch.
 
 ## Building
 
