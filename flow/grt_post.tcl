@@ -25,11 +25,33 @@
 set ::grt_post_margin_slew [expr {$::env(SLEW_MARGIN)}]
 set ::grt_post_margin_hold [expr {$::env(HOLD_SLACK_MARGIN)}]
 
+# Parasitics after edits. A net that an odb call reconnects (the retaps
+# below) is marked stale by the estimator, and only a placement estimate
+# clears that mark; a global-route estimate does not. The next repair then
+# stopped with EST-0104 (inconsistent parasitics state): in run 18's
+# ldec_narrow, after the port balance had retapped two leaves, the hold
+# repair and the scan-in hold chains never ran, and the stage ended at -59.2
+# ps of hold, which the detailed route carried to sign-off. A placement
+# estimate first, then the global-route one, leaves no stale mark.
+proc grt_post_parasitics {} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
+
 proc grt_post_reroute {} {
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental
-    estimate_parasitics -global_routing
+    grt_post_parasitics
+}
+
+# A step that stops is reported and the stage goes on to its end, so that
+# the log shows every step; the stage then fails (below), since a repair
+# that did not run leaves misses that global route's figures would not show.
+set ::grt_post_failures {}
+proc grt_post_fail {step message} {
+    puts "grt_post FAIL $step: $message"
+    lappend ::grt_post_failures $step
 }
 
 proc grt_post_state {label} {
@@ -287,7 +309,7 @@ proc grt_post_port_balance {} {
         }
         detailed_placement
         global_route -end_incremental
-        estimate_parasitics -global_routing
+        grt_post_parasitics
     }
     puts "grt_post: $edits port branch edits"
     return $edits
@@ -307,7 +329,7 @@ if {[catch {
         grt_post_state "repair_design round $round"
     }
 } message]} {
-    puts "grt_post FAIL slew repair: $message"
+    grt_post_fail "slew repair" $message
 }
 
 # Clock nets are not the resizer's: in run 11 four clock buffer inputs stood
@@ -369,7 +391,7 @@ proc grt_post_clock_slew {} {
     }
 }
 if {[catch {grt_post_clock_slew} message]} {
-    puts "grt_post FAIL clock slew: $message"
+    grt_post_fail "clock slew" $message
 }
 
 # ----------------------------------------------------------------------------
@@ -389,7 +411,7 @@ if {[catch {
     grt_post_reroute
     grt_post_state "port balance and hold repair"
 } message]} {
-    puts "grt_post FAIL port balance and hold repair: $message"
+    grt_post_fail "port balance and hold repair" $message
 }
 
 # ----------------------------------------------------------------------------
@@ -439,7 +461,7 @@ proc grt_post_si_hold {hold_buffer dbu} {
     }
 }
 if {[catch {grt_post_si_hold $hold_buffer $dbu} message]} {
-    puts "grt_post FAIL scan-in hold: $message"
+    grt_post_fail "scan-in hold" $message
 }
 puts "grt_post: $::grt_post_si_buffers scan-in hold buffers"
 
@@ -452,11 +474,14 @@ if {[catch {
         grt_post_state "repair_design after hold"
     }
 } message]} {
-    puts "grt_post FAIL slew repair after hold: $message"
+    grt_post_fail "slew repair after hold" $message
 }
 grt_post_state "after"
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay min -group_path_count 5 -format end
 
+if {[llength $::grt_post_failures]} {
+    error "grt_post: [llength $::grt_post_failures] steps stopped: [join $::grt_post_failures {, }]"
+}
 write_guides $::env(RESULTS_DIR)/route.guide
 source [file join [file dirname [info script]] global_connect.tcl]
