@@ -62,7 +62,8 @@ endef
 $(eval $(call STAMP_RULE,floorplan,$(HOOKS)))
 $(eval $(call STAMP_RULE,place,flow/scan_stitch.tcl))
 $(eval $(call STAMP_RULE,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl))
-$(eval $(call STAMP_RULE,grt,flow/grt_pre.tcl flow/grt_post.tcl))
+$(eval $(call STAMP_RULE,grt,flow/grt_pre.tcl))
+$(eval $(call STAMP_RULE,grt_post,flow/grt_post.tcl))
 $(eval $(call STAMP_RULE,eco,flow/eco.tcl flow/eco_apply.py flow/eco_resize.tcl flow/eco_resize.py))
 $(eval $(call STAMP_RULE,gds,scripts/def_wire_ends.py))
 $(eval $(call STAMP_RULE,rename,flow/rename_registers.py flow/register_names.tsv))
@@ -128,6 +129,7 @@ $(NARROW)/3_3_place_gp.odb: $(LDEC)/3_3_place_gp.odb
 # ends in flow/grt_post.tcl (slew repair again, scan-in hold buffers), which
 # sources global_connect.tcl as ldec's does.
 $(NARROW)/5_1_grt.odb: GRT_POST = POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_post.tcl
+$(NARROW)/5_1_grt.odb: $(call STAMP,grt_post)
 %/5_1_grt.odb: %/4_cts.odb $(call STAMP,grt)
 	$(ORFS) LEVEL=$(call level,$*) $(GRT_POST) do-5_1_grt
 
