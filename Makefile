@@ -31,7 +31,7 @@ NARROW      := $(call RESULTS,ldec_narrow)
 
 RTL_FILES    = $(shell jq -r '.files[]' design.json)
 STAGE_HOOKS := flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/grt_pre.tcl flow/grt_post.tcl \
-               flow/eco.tcl flow/eco_resize.tcl
+               flow/eco.tcl flow/eco_resize.tcl flow/eco_hold.tcl
 HOOKS       := $(filter-out $(STAGE_HOOKS),$(wildcard flow/*.tcl)) $(wildcard flow/pins/*.txt) flow/config.mk \
                constraints/func.sdc
 CHECK        = openroad -no_splash -no_init -exit -threads 1 scripts/check_floorplan.tcl
@@ -65,6 +65,7 @@ $(eval $(call STAMP_RULE,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balan
 $(eval $(call STAMP_RULE,grt,flow/grt_pre.tcl))
 $(eval $(call STAMP_RULE,grt_post,flow/grt_post.tcl))
 $(eval $(call STAMP_RULE,eco,flow/eco.tcl flow/eco_apply.py flow/eco_resize.tcl flow/eco_resize.py))
+$(eval $(call STAMP_RULE,eco_hold,flow/eco_hold.tcl))
 $(eval $(call STAMP_RULE,gds,scripts/def_wire_ends.py))
 $(eval $(call STAMP_RULE,rename,flow/rename_registers.py flow/register_names.tsv))
 
@@ -201,12 +202,28 @@ ECO_PORTS    = ECO_ARGS="-in $(2) -out $(3) -corner slow -margin 10 -ports 40" L
 	$(call ECO,$(call level,$*),$*/5_4_eco_typical.odb,$*/5_4_eco_fast.odb,fast,5)
 	grep '^eco ' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_fast.log | grep -v '^eco swap'
 
+# Hold misses that the swaps left at either corner get delay buffers ahead of
+# their register data pins, with an incremental route (flow/eco_hold.tcl,
+# through ORFS so that the platform's settings come with it). Where none is
+# left, the database is copied unchanged.
+ECO_HOLD     = ECO_ARGS="-in 5_4_eco_fast.odb -spef $(2)/5_4_eco_fast.spef -out 5_4_eco_hold.odb -target 5 -setup 10" \
+               $(ORFS) LEVEL=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
+               > $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_hold.make.log 2>&1 \
+               || { tail -20 $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_hold.log; exit 1; }
+
+%/5_4_eco_hold.odb: %/5_4_eco_fast.odb $(call STAMP,eco_hold)
+	rm -f $@
+	$(call ECO_HOLD,$(call level,$*),$*)
+	grep '^eco hold' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_hold.log | tail -60
+	! grep '^ECO HOLD FAIL' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_hold.log
+	test -s $@
+
 # The registers that synthesis named otherwise (words of an RTL array joined
 # into one wide word, generated names) take the RTL's names, so that the
 # netlist's registers and the RTL's pair by name in the rtl check. Only names
 # change (flow/rename_registers.py); flow/register_names.tsv is written by
 # scripts/register_names.sh from the synthesized netlist.
-%/5_route.odb: %/5_4_eco_fast.odb $(call STAMP,rename)
+%/5_route.odb: %/5_4_eco_hold.odb $(call STAMP,rename)
 	openroad -python -no_splash flow/rename_registers.py $< flow/register_names.tsv $@ \
 	    > $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_5_rename.log 2>&1 \
 	    || { tail -5 $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_5_rename.log; exit 1; }

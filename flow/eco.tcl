@@ -158,8 +158,15 @@ proc leaf_state {net} {
 }
 
 # Port registers to the mean: the port budgets count from the mean clock
-# arrival at the port registers, and each of them must stay within 53 ps of
-# it. Routing can leave one on a slow leaf past that (run 18:
+# arrival at all of clk's registers (mean_clock_arrival of the SDC's helper,
+# which the sign-off clocks check uses too), and each register on a port path
+# must stay within 53 ps of it. A register's arrival is taken as that helper
+# takes it: midway between its early and late latency, so that the derates
+# of the SDC cancel. Run 18's ldec_narrow showed why both matter: measured
+# from the port registers' own mean (585.0 ps) with the late latency alone,
+# g_stream[1].u_packer.g_lane[1].lane[0] stood 23.7 ps off and was left,
+# while sign-off put it 57.1 ps after the registers' mean of 545.2 ps.
+# Routing can leave one on a slow leaf past the limit (run 18's ldec:
 # u_table_write.ready_q 59.6 ps late at SS in sign-off). A register further
 # from the mean than the limit gets its leaf buffer in the next faster
 # threshold voltage if late (RVT to LVT, LVT to SLVT), or the next slower if
@@ -169,35 +176,32 @@ proc leaf_state {net} {
 # judges hold at FF).
 proc clock_arrival {pin} {
     set vertex [lindex [$pin vertices] 0]
-    set latest ""
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {\S+ clk \^ \(clock} [$path tag]]} {
-            set arrival [expr {[$path arrival] * 1e12}]
-            if {$latest eq "" || $arrival > $latest} {
-                set latest $arrival
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {\S+ clk \^ \(clock} [$path tag]]} {
+                lappend times [expr {[$path arrival] * 1e12}]
             }
         }
+        $paths finish
     }
-    $paths finish
-    return $latest
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
 }
 
 proc port_offsets {registers} {
     sta::worst_slack_cmd max
-    set arrivals {}
+    set mean [mean_clock_arrival clk]
+    set offsets {}
     foreach name $registers {
         set arrival [clock_arrival [get_pins $name/CLK]]
         if {$arrival ne ""} {
-            dict set arrivals $name $arrival
+            dict set offsets $name [expr {$arrival - $mean}]
         }
-    }
-    set values [dict values $arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set offsets {}
-    dict for {name arrival} $arrivals {
-        dict set offsets $name [expr {$arrival - $mean}]
     }
     return [list $mean $offsets]
 }
@@ -224,7 +228,7 @@ if {$corner eq "slow" && [dict exists $options -ports]} {
     set registers [dict keys $registers]
     lassign [port_offsets $registers] mean offsets
     set spread [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]
-    puts [format "eco ports before: %d port registers, mean arrival %.1f ps, furthest %.1f ps from it" \
+    puts [format "eco ports before: %d port registers, mean arrival at clk's registers %.1f ps, furthest port register %.1f ps from it" \
               [llength $registers] $mean $spread]
     set faster [dict create R L L SL]
     set slower [dict create SL L L R]
