@@ -6,11 +6,12 @@
 # Run through ORFS's 'make run', so that the platform's libraries of both
 # corners, its layers and its fill cells come with the session:
 #   ECO_ARGS="-in 5_4_eco_fast.odb -spef 5_4_eco_fast.spef -out 5_4_eco_hold.odb
-#             -target PS -setup PS [-bar PS] [-plan_only 1]"
+#             -target PS -setup PS [-bar PS] [-plan_only 1 | -no_route 1]"
 # (-in and -out name files in the results folder; -spef is a path, or
 # 'estimate' for global-route parasitics, with which the plan can be tried
 # on a global-routed database; -bar, 0 by default, is the hold slack under
-# which a pin is buffered.)
+# which a pin is buffered; -no_route stops after the incremental global
+# route, for a try on a database that has no detailed route.)
 #
 # The threshold-voltage swaps of flow/eco.tcl mend about 10 ps of hold at an
 # endpoint. Run 18's ldec_narrow kept 18 endpoints under 0 at FF after them,
@@ -203,6 +204,10 @@ foreach name [dict keys $touched_nets] {
     }
 }
 global_route -end_incremental
+if {[dict exists $options -no_route]} {
+    puts "eco hold: legalised and globally routed; stopped before the detailed route (-no_route), no database written"
+    exit
+}
 
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_hold_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco_hold.log \
