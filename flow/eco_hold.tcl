@@ -14,17 +14,16 @@
 # route, for a try on a database that has no detailed route.)
 #
 # The threshold-voltage swaps of flow/eco.tcl mend about 10 ps of hold at an
-# endpoint. Run 18's ldec_narrow kept 18 endpoints under 0 at FF after them,
-# down to -45.3 ps (u_turn.cursor[1][5] to u_turn.cursor[2][5]: the launch
-# register hangs on a leaf that flow/clock_balance.tcl retapped from an early
-# branch of the macro field's tree, 302 ps at FF against 389 ps at the
-# capture register, a difference that global route's estimate had not shown).
+# endpoint; what they leave gets delay buffers here.
 #
-# Each register data pin (D or SI) whose hold slack at either corner lies
-# under 0 (the bar) gets BUFx2 RVT buffers ahead of it, beside its register, one at a
+# Each register data pin (D or SI) or SRAM input pin whose hold slack at
+# either corner lies under 0 (the bar) gets BUFx2 RVT buffers ahead of it,
+# beside its register or at the SRAM's pin, one at a
 # time until its hold slack reaches the target, while its setup slack keeps
 # the setup margin plus the largest setup loss that one buffer has cost so
-# far. Ports, clock gates and macro pins are left to sign-off. The wires are
+# far. Ports, clock gates and SRAM clock pins are left to sign-off. After
+# the swaps of run 19, ldec_narrow kept one miss, at an SRAM address pin
+# (g_stream[2].g_copy[0]'s addr_in[6], -1.6 ps at FF). The wires are
 # the extraction of the last swap session, read for both corners; the new
 # nets are timed without wire. With no such pin the input is copied, so a
 # layout that the swaps closed is left exactly as it was.
@@ -89,6 +88,10 @@ foreach path [find_timing_paths -path_delay min -slack_max $bar -group_path_coun
         set why "output port"
     } elseif {[get_ports -quiet [get_full_name $start]] ne ""} {
         set why "path from a port"
+    } elseif {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x128"} {
+        if {[get_property $pin lib_pin_name] eq "clk"} {
+            set why "SRAM clock pin"
+        }
     } elseif {[get_property $pin lib_pin_name] ni {D SI}} {
         set why "not a register data pin"
     } elseif {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -101,7 +104,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $bar -group_path_coun
     }
     lappend candidates $pin
 }
-puts "eco hold: [llength $candidates] register data pins under $bar ps, $left other endpoints left to sign-off"
+puts "eco hold: [llength $candidates] register data and SRAM input pins under $bar ps, $left other endpoints left to sign-off"
 
 if {![llength $candidates]} {
     file copy -force $in $out
@@ -137,8 +140,11 @@ foreach pin $candidates {
     set name [get_full_name $pin]
     set hold_before  [pin_slack $pin min]
     set setup_before [pin_slack $pin max]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
+    # Beside the pin itself: an SRAM's pins lie on its west edge, far from
+    # its origin.
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set count 0
     set stop "target reached"
     while {[pin_slack $pin min] < $target} {
