@@ -183,6 +183,12 @@ if {[dict exists $options -plan_only]} {
     exit
 }
 
+if {!$made} {
+    file copy -force $in $out
+    puts "eco hold: no buffer fits; [file tail $out] is a copy of [file tail $in]"
+    exit
+}
+
 # ----------------------------------------------------------------------------
 # Legalise, route, fill
 # ----------------------------------------------------------------------------
