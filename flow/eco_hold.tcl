@@ -17,13 +17,11 @@
 # endpoint; what they leave gets delay buffers here.
 #
 # Each register data pin (D or SI) or SRAM input pin whose hold slack at
-# either corner lies under 0 (the bar) gets BUFx2 RVT buffers ahead of it,
-# beside its register or at the SRAM's pin, one at a
-# time until its hold slack reaches the target, while its setup slack keeps
-# the setup margin plus the largest setup loss that one buffer has cost so
-# far. Ports, clock gates and SRAM clock pins are left to sign-off. After
-# the swaps of run 19, ldec_narrow kept one miss, at an SRAM address pin
-# (g_stream[2].g_copy[0]'s addr_in[6], -1.6 ps at FF). The wires are
+# either corner lies under 0 (the bar) gets BUFx2 RVT buffers on its worst
+# hold path, one at a time until its hold slack reaches the target, each at
+# the pin nearest the endpoint whose setup slack keeps the setup margin plus
+# the largest setup loss that one buffer has cost so far (buffer_point
+# below). Ports, clock gates and SRAM clock pins are left to sign-off. The wires are
 # the extraction of the last swap session, read for both corners; the new
 # nets are timed without wire. With no such pin the input is copied, so a
 # layout that the swaps closed is left exactly as it was.
@@ -136,44 +134,77 @@ proc pin_slack {pin side} {
     return [expr {$slack eq "" ? 1e9 : $slack}]
 }
 
+# Where a buffer goes: walking the worst hold path back from the endpoint,
+# the first cell input (or the endpoint itself) whose setup slack keeps the
+# margin plus one buffer's loss. Run 19's ldec_narrow had its last miss at
+# g_stream[2].g_copy[0]'s addr_in[6], whose own setup slack (+17.7 ps) left
+# no room, while the hold path's branch from u_table_write.g_pair[1].row[6]
+# has hundreds of ps of setup slack before it joins the address path.
+proc buffer_point {endpoint need} {
+    set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+    if {$path eq ""} {
+        return ""
+    }
+    set pins {}
+    foreach point [get_property $path points] {
+        lappend pins [get_property $point pin]
+    }
+    foreach pin [lreverse $pins] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+            return ""
+        }
+        if {[pin_slack $pin max] >= $need} {
+            return $pin
+        }
+    }
+    return ""
+}
+
 foreach pin $candidates {
     set name [get_full_name $pin]
     set hold_before  [pin_slack $pin min]
     set setup_before [pin_slack $pin max]
-    # Beside the pin itself: an SRAM's pins lie on its west edge, far from
-    # its origin.
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set count 0
     set stop "target reached"
+    set points {}
     while {[pin_slack $pin min] < $target} {
         if {$count >= 12} {
             set stop "12 buffers"
             break
         }
-        set setup [pin_slack $pin max]
-        if {$setup < $setup_margin + $step_loss} {
-            set stop [format "setup %+.1f ps leaves no room" $setup]
+        set at [buffer_point $pin [expr {$setup_margin + $step_loss}]]
+        if {$at eq ""} {
+            set stop [format "no pin on the hold path keeps %.1f ps of setup" [expr {$setup_margin + $step_loss}]]
             break
         }
-        set net [get_nets -of_objects $pin]
+        set setup [pin_slack $at max]
+        # Beside the pin itself: an SRAM's pins lie on its west edge, far
+        # from its origin.
+        set box [[sta::sta_to_db_pin $at] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set net [get_nets -of_objects $at]
         dict set touched_nets [get_full_name $net] 1
-        insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -load_pins $pin \
+        insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -load_pins $at \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name hold_eco_buffer_$made -net_name hold_eco_net_$made
         # The resizer may add a suffix to the names: the new buffer is the
         # one that now drives the pin.
-        set net [get_nets -of_objects $pin]
+        set net [get_nets -of_objects $at]
         dict set touched_nets [get_full_name $net] 1
         dict set new_insts [get_full_name [get_cells -of_objects \
             [get_pins -of_objects $net -filter "direction==output"]]] 1
+        lappend points [get_full_name $at]
         incr made
         incr count
-        set step_loss [expr {max($step_loss, $setup - [pin_slack $pin max])}]
+        set step_loss [expr {max($step_loss, $setup - [pin_slack $at max])}]
     }
-    puts [format "eco hold: %s hold %+.1f -> %+.1f ps, setup %+.1f -> %+.1f ps, %d buffers (%s)" \
-              $name $hold_before [pin_slack $pin min] $setup_before [pin_slack $pin max] $count $stop]
+    puts [format "eco hold: %s hold %+.1f -> %+.1f ps, setup %+.1f -> %+.1f ps, %d buffers at %s (%s)" \
+              $name $hold_before [pin_slack $pin min] $setup_before [pin_slack $pin max] $count \
+              [expr {[llength $points] ? [join [lsort -unique $points] {, }] : "-"}] $stop]
 }
 puts [format "eco hold: %d buffers on %d pins; largest setup loss of one buffer %.1f ps" $made [llength $candidates] $step_loss]
 report_state "after insertion (new nets without wire)"
