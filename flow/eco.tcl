@@ -209,7 +209,13 @@ proc port_offsets {registers} {
 if {$corner eq "slow" && [dict exists $options -ports]} {
     set limit [dict get $options -ports]
     set registers {}
-    foreach port [get_ports {fe_* lit_ready}] {
+    # The scan ports count too: sign-off's clocks check counts the last
+    # register of each chain, whose output is scan_out, among the port
+    # registers (run 19's ldec_narrow: g_stream[1].u_packer.g_lane[1].lane[0],
+    # the last register of chain 0, 57.7 ps after the mean at SS, which the
+    # session had not measured; it counted 2,056 port registers against
+    # sign-off's 2,082).
+    foreach port [get_ports {fe_* lit_ready scan_in*}] {
         foreach pin [get_fanout -from $port -endpoints_only -flat] {
             if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""
                 && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
@@ -217,7 +223,7 @@ if {$corner eq "slow" && [dict exists $options -ports]} {
             }
         }
     }
-    foreach port [get_ports {fe_*_ready fe_table_ready fe_end_valid fe_end_stream* fe_end_bit* lit_*}] {
+    foreach port [get_ports {fe_*_ready fe_table_ready fe_end_valid fe_end_stream* fe_end_bit* lit_* scan_out*}] {
         foreach pin [get_fanin -to $port -startpoints_only -flat] {
             if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""
                 && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {

@@ -168,15 +168,19 @@ proc grt_post_port_balance {} {
     set dbu   [$block getDbUnitsPerMicron]
     set delay_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
 
+    # The scan ports count too, as in sign-off's clocks check (see the
+    # ports session of flow/eco.tcl): run 19's sign-off failed on the last
+    # register of chain 0, g_stream[1].u_packer.g_lane[1].lane[0] (57.7 ps
+    # after the mean at SS), which this balance had not looked at.
     set port_registers {}
-    foreach port [get_ports {fe_* lit_ready}] {
+    foreach port [get_ports {fe_* lit_ready scan_in*}] {
         foreach pin [get_fanout -from $port -endpoints_only -flat] {
             if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
                 dict set port_registers [get_full_name $cell] 1
             }
         }
     }
-    foreach port [get_ports {fe_*_ready fe_table_ready fe_end_valid fe_end_stream* fe_end_bit* lit_*}] {
+    foreach port [get_ports {fe_*_ready fe_table_ready fe_end_valid fe_end_stream* fe_end_bit* lit_* scan_out*}] {
         foreach pin [get_fanin -to $port -startpoints_only -flat] {
             if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
                 dict set port_registers [get_full_name $cell] 1
