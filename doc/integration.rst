@@ -115,8 +115,9 @@ listed below.
 revision     VDD points     VSS points     IR drop
 ============ ============== ============== ==================================
 ldec         34 (2 rows)    32 (2 rows)    2.66% VDD, 2.90% VSS in run 18
-ldec_narrow  34 (2 rows)    32 (2 rows)    VSS 3.05% in run 18, over the
-                                           limit (2.74% in runs 13b to 17)
+ldec_narrow  34 (2 rows)    32 (2 rows)    VSS 3.05% in runs 18 and 19,
+                                           over the limit (2.74% in runs
+                                           13b to 17)
 ============ ============== ============== ==================================
 
 The centres of the VSS pads at y = 100 um lie 1.18 um past the north edge
@@ -235,8 +236,9 @@ Checks of each view
 The table below gives what each view has been checked against. Run 18 wrote
 ldec's views from the build of commit 5fdba3d (``make views`` inside ``make
 signoff-ldec``), and that build's sign-off covered the files named below.
-ldec_narrow is not signed off on that build (hold, port-register arrival and
-VSS drop missed), so its views of run 18 must not be handed over; the column
+ldec_narrow is not signed off on that build nor on run 19's (hold,
+port-register arrival and VSS drop missed in both), so no ldec_narrow views
+of the current RTL are handed over; the column
 gives what its sign-off had passed when the run was recorded. scripts/check_views.py, which both view targets run, reads
 the two Liberty models, the LEF abstract and the pin list of a revision:
 every delay arc of the FF model must be faster than the same arc of the SS

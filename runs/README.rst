@@ -51,8 +51,12 @@ run  level          commit       stage reached         WNS      TNS       hold  
 17b  ldec_narrow    0a17bab      make signoff, release +6.4     0         +0.3    0        0      13,073   16_rebuild_and_release.rst
 18a  ldec           11d63a8      global route          +8.9     0         -5.0    0        \-     \-       18_ready_mend_and_relayout.rst
 18b  ldec           5fdba3d      GDS, ECO, sign-off    +10.2    0         +2.4    0        0      12,875   18_ready_mend_and_relayout.rst
-18c  ldec_narrow    11d63a8      global route          +1.4     0         +14.5   0        \-     \-       18_ready_mend_and_relayout.rst
+18c  ldec_narrow    11d63a8      global route          -11.9    \-        -59.2   0        \-     \-       18_ready_mend_and_relayout.rst
 18d  ldec_narrow    5fdba3d      GDS, ECO, sign-off    +10.2    0         -45.3   0        0      \-       18_ready_mend_and_relayout.rst
+19a  ldec           6e1bab3      global route          +8.9     0         \-      0        \-     \-       19_narrow_hold_repair.rst
+19b  ldec_narrow    6e1bab3      global route, stopped -11.9    \-        -59.2   0        \-     \-       19_narrow_hold_repair.rst
+19c  ldec_narrow    bed5c51      global route          -12.1    \-        +14.8   0        \-     \-       19_narrow_hold_repair.rst
+19d  ldec_narrow    64af423      GDS, ECO, partial     +10.1    0         -1.6    0        0      12,918   19_narrow_hold_repair.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -95,6 +99,21 @@ signoff-ldec SIGNOFF_ARGS=--record`` (SIGNOFF PASS), with the port-register
 ECO session of commit 5fdba3d. Run 18d's are sign-off's own from ``make
 signoff-narrow SIGNOFF_ARGS=--record`` (SIGNOFF FAIL: hold missed at every
 corner), and its DRC column counts the router's last pass.
+Run 18c's row gives the figures at the end of flow/grt_post.tcl (-11.9 ps
+setup, -59.2 ps hold); run 18's record had quoted those from before its port
+balance (+1.4 and +14.5 ps), after which the hold repair had stopped with
+EST-0104 (run 19's record).
+
+Run 19 built both revisions again from an empty build folder on a new
+machine. Run 19a is ldec's global route (the flow's report; it equals run
+18a's), whose detailed route was not run. Run 19b is ldec_narrow's global
+route with the hold repair stopped as in run 18c; its detailed route was
+stopped at once. Run 19c is the same stage with commit bed5c51, from
+flow/grt_post.tcl's closing line. Run 19d routed run 19c in detail (first
+pass 38,933, 0 violations after 8 passes, 2 h 04 min) and ran the ECO stages
+of commits 68340f3 to 64af423; its figures are sign-off's own from
+``signoff run signoff/ldec_narrow.toml --only timing,layout`` (SIGNOFF
+PARTIAL; slack, clocks and ir open), and its area is sign-off's cell area.
 
 Run 07a used commit 3927366's flow/macros.tcl without its partial blockages
 (banks paired by copy only); 07b used the commit as it stands.

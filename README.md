@@ -13,46 +13,60 @@ pairs stand flush with the south edge at the east end.*
 
 ![ldec_narrow after routing](runs/ldec_narrow_routed.png)
 
-*ldec_narrow routed (run 18, commit 5fdba3d; not signed off, hold missed), in the same colours:
+*ldec_narrow routed (run 19, commit 64af423; not signed off: hold, port-register arrival and VSS drop missed), in the same colours:
 98.82 um high against ldec's 108.27 um.*
 
 ## Status
 
-**ldec signed off on the RTL of commit 11d63a8; ldec_narrow not yet (run 18).** The word buffer and the descriptor
-queue now reserve an entry for the transfer captured at an edge only when one was offered to the slot, so that
-fe_word_ready and fe_desc_ready stay high while the slot has room (interface specification, sections 4 and 5). The
-changed netlist was laid out again for both revisions from an empty build folder (runs/18_ready_mend_and_relayout.rst).
+**ldec signed off on the RTL of commit 11d63a8 (run 18); ldec_narrow not yet (runs 18 and 19).** The word buffer and
+the descriptor queue reserve an entry for the transfer captured at an edge only when one was offered to the slot, so
+that fe_word_ready and fe_desc_ready stay high while the slot has room (interface specification, sections 4 and 5).
 `signoff run signoff/ldec.toml --record` (signoff 1.6d, inside `make signoff-ldec SIGNOFF_ARGS=--record`, which
-renewed ldec's rows of runs/signoff.csv) printed **SIGNOFF PASS** for ldec (28 checks passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record, the last because --record writes the figures instead of comparing them), and the target's own checks passed (run by hand with the target's commands, after its recipe had stopped on a views step that a concurrent make broke; commit 33eeeb7 mends the recipe). ldec's databases were built with the flow of
-commit 5fdba3d; commit 33eeeb7 after it changes only the Makefile's sign-off recipes, and the commits after that
-documents and run records.
+renewed ldec's rows of runs/signoff.csv) printed **SIGNOFF PASS** for ldec on run 18's databases, built with the flow
+of commit 5fdba3d (28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record, the last
+because --record writes the figures instead of comparing them), and the target's own checks passed (run by hand with
+the target's commands, after its recipe had stopped on a views step that a concurrent make broke; commit 33eeeb7 mends
+the recipe). The flow has changed since in ldec's ECO stages (the port session's register set and mean, a hold-buffer
+stage that copies a database with no hold miss left), and ldec has not been laid out again with it: run 19 rebuilt
+ldec to global route only (setup +8.88 ps, as in run 18), since the machine runs one detailed route at a time and
+ldec_narrow's came first.
 
-**ldec_narrow misses hold on the new layout.** Its detailed route ended clean, but after the ECO stages hold at FF
-stands at -45.3 ps in sign-off (18 endpoints; -36.3 ps at TT and -21.6 ps at SS) (u_turn.cursor[1][5] to u_turn.cursor[2][5]): the launch registers of these paths hang on leaves that flow/clock_balance.tcl
-retapped from an early branch of the macro field's tree (302 ps at FF), and their captures on the register tree
-(389 ps). Global route had given the same revision +14.5 ps of hold with estimated parasitics. The threshold-voltage
-swaps of the ECO cannot cover 45 ps; the item stands in signoff/pending, and the next layout of ldec_narrow must
-balance those leaves or buffer the paths. Its sign-off also missed the port registers' arrival (57.1 ps at SS on a packer lane register, against 53.3) and VSS drop (3.05% against 3%); signoff/pending lists all three. The last signed-off ldec_narrow is release 1.0's (run 17,
-commit 0a17bab, with the release bars), on the RTL before the change, so ldec_narrow's hand-off views of this build
-must not be used.
+**ldec_narrow: run 19 found the cause of run 18's hold misses and leaves three items open.** In ldec_narrow's
+global-route step (flow/grt_post.tcl), the port balance retaps late port-register leaves by odb; the estimator kept
+those nets marked stale, so the hold repair and the scan-in hold chains after it stopped with EST-0104, the hook
+printed the error and went on, and the stage ended at -59.2 ps of hold (run 18's record had quoted the figures from
+before the port balance). Commit bed5c51 clears the marks with a placement estimate before each global-route estimate,
+and makes the stage fail if a step stops. Run 19 then routed ldec_narrow again (2 h 04 min, 0 violations) and ran the
+ECO stages; a partial sign-off (`signoff run signoff/ldec_narrow.toml --only timing,layout`, SIGNOFF PARTIAL) left:
 
-How run 18 was built, on 15 cores and 47 GB, 12 threads a stage: synthesis to ldec's global route in 58 min (global
-route alone 51 min, most of it hold repair on 1,513 endpoints); ldec's detailed route 1 h 27 min (peak 39.2 GB),
-beside ldec_narrow's placement, tree and global route; ldec_narrow's detailed route 2 h 43 min after ldec's (passes
-39,186, 6,305, 4,731, 181, 23, 1, 1 and 0). The clocks check first failed on ldec's fe_table_ready register, 59.6
-ps from the port registers' mean arrival at SS against 53.3, and a new ECO session (flow/eco.tcl -ports 40, commit
-5fdba3d) swapped its leaf clock buffer to SLVT; ldec's ECO stages, finish and GDS were run again with it, and
-ldec_narrow's ran with it from the start (no swap there, the furthest port register 23.7 ps from the mean).
+- hold -1.6 ps at FF on one endpoint (u_table_write.g_pair[1].row[6] to g_stream[2].g_copy[0]'s addr_in[6]), down
+  from -45.3 ps on 18 endpoints in run 18. The ECO's hold stage (flow/eco_hold.tcl) now buffers the branch of the hold
+  path that has setup room; its plan gives +8.7 ps there, but its incremental detailed route works through the whole
+  die (10% of a pass in 6 minutes) and was stopped, so no database with the buffer has been signed off;
+- the port registers' clock arrival, 57.7 ps after the mean at SS against 53.3, on the last registers of two scan
+  chains, which the port balance and the ECO's port session did not count (commit f3318bb counts them; not yet run
+  on a layout);
+- static IR drop on VSS, 3.05% against 3% at the same clock buffer as in run 18 (not yet worked on).
 
-The project's own checks passed for ldec: the RTL miter (80,967 points, synthesized and final netlists; a planted
-fault refused), the scan shift of every chain (a cut chain refused), the four-state reset check, the write-data hold
-proof, the floorplan check, the threshold-voltage and cell-count check, the views with scripts/check_views.py (a fast
-model with the slow delays refused), and the input ready rule (scripts/check_ready_rule.sh, with its planted fault).
-For ldec_narrow only the pin-list comparison had run when this build was recorded (passed: the same 669 pins, south and west pins in place, north pins in ldec's order).
+signoff/pending lists the three. The last signed-off ldec_narrow is release 1.0's (run 17, commit 0a17bab, with the
+release bars), on the RTL before the ready change, so no ldec_narrow views of the current RTL are handed over. Closing
+ldec_narrow takes a layout of both revisions with the flow as it now stands (about 6.5 hours for `make signoff`) and
+its full sign-off, which reads ldec's final database as the [frozen] start.
 
-Every ECO stage of the flow (flow/eco.tcl, flow/eco_resize.tcl) ran again on the new layout, so no script or patch
-that served only the earlier layout is kept outside the build.
+How run 19 was built, on 15 cores and 47 GB, 12 threads a stage: synthesis to ldec's and ldec_narrow's global routes
+side by side in about an hour (ldec_narrow's global route again after commit bed5c51, 43 min); ldec_narrow's detailed
+route 2 h 04 min (passes 38,933, 6,190, 4,778, 217, 17, 3, 3, 0; peak 40.4 GB); its ECO stages, finish and GDS
+in about 25 minutes; the partial sign-off 12 minutes.
+
+The project's own checks passed for ldec on run 18's databases: the RTL miter (80,967 points, synthesized and final
+netlists; a planted fault refused), the scan shift of every chain (a cut chain refused), the four-state reset check,
+the write-data hold proof, the floorplan check, the threshold-voltage and cell-count check, the views with
+scripts/check_views.py (a fast model with the slow delays refused), and the input ready rule
+(scripts/check_ready_rule.sh, with its planted fault). For ldec_narrow on the current RTL, only run 18's pin-list
+comparison has run (passed: the same 669 pins, south and west pins in place, north pins in ldec's order).
+
+Every ECO stage of the flow (flow/eco.tcl, flow/eco_resize.tcl, flow/eco_hold.tcl) runs on each new layout, so no
+script or patch that served only an earlier layout is kept outside the build.
 
 **RTL freeze: commit 55dd8b4.** An RTL change after it names its reason (a report, a review finding or a failing
 test) in its commit. Commit 11d63a8 is the one such change, for the input ready rule above.
@@ -90,25 +104,20 @@ hand-off views.
 Left open or thin for ldec: hold at FF has 2.4 ps and the port registers' arrival 2.5 ps of margin; detailed
 routing's first pass (26,222 violations) stays far from the closure plan's 5,000, although routing ends clean.
 
-ldec_narrow, run 18 (`make signoff-narrow SIGNOFF_ARGS=--record`, databases of commit 5fdba3d, the same netlist as
-ldec's):
-
-The table below gives ldec_narrow's sign-off of run 18; the run had not ended when these figures were taken
-(gate-level simulation, drc's verdict and the goals were still running, and the own checks of `make
-signoff-narrow` other than the pin-list comparison had not started).
+ldec_narrow, run 19 (`signoff run signoff/ldec_narrow.toml --only timing,layout`, databases of commit 64af423, the
+same netlist as ldec's; a partial run, so checks of the function, logic and decks groups did not run):
 
 | target | requirement | measured | status | run | commit |
 |---|---|---|---|---|---|
-| setup at SS | slack at least 0 | +10.2 ps, u_turn.c1_a_entry[8] to g_stream[2].g_copy[1]'s SRAM (an estimate: SRAM pin) | passed | 18 | 5fdba3d |
-| hold at SS, TT and FF | slack at least 0 | -45.3 ps at FF (18 endpoints), -36.3 at TT, -21.6 at SS; u_turn.cursor[1][5] to u_turn.cursor[2][5] | **missed** | 18 | 5fdba3d |
-| port registers' clock arrival | within 53 ps of the mean | 57.1 ps at SS (g_stream[1].u_packer.g_lane[1].lane[0], 2 of 2,082 over) | **missed** | 18 | 5fdba3d |
-| static IR drop | at most 3% per rail | VSS 3.05% (x = 262 um), VDD passed | **missed** | 18 | 5fdba3d |
-| slew, capacitance, clock-pin slew | Liberty and SDC limits | electrical passed | passed | 18 | 5fdba3d |
-| routing, lvs | clean | router 0 violations (first pass 39,186; 2 h 43 min); routing and lvs passed | passed | 18 | 5fdba3d |
-| same netlist as ldec | frozen logic and pin order | frozen passed | passed | 18 | 5fdba3d |
-| rtl check | pass | passed | passed | 18 | 5fdba3d |
-| pin lists | ldec's pins, north moved down | `make compare-pins PIN_STAGE=6_final` on the final databases: the same 669 pins; 138 south and 131 west pins keep layer and coordinates, 398 north pins keep layer, x and order; no east pin | passed | 18 | 5fdba3d |
-| die area goal | at most 53,060 um2 | 53,053 um2 (the outline of release 1.0) | \- | 18 | 5fdba3d |
+| setup at SS | slack at least 0 | +10.1 ps (func) | passed | 19 | 64af423 |
+| hold at SS, TT and FF | slack at least 0 | -1.6 ps at FF (1 endpoint, u_table_write.g_pair[1].row[6] to g_stream[2].g_copy[0]'s addr_in[6]), +15.7 at TT, +24.4 at SS | **missed** | 19 | 64af423 |
+| port registers' clock arrival | within 53 ps of the mean | 57.7 ps at SS (g_stream[1].u_packer.g_lane[1].lane[0], 2 of 2,082 over) | **missed** | 19 | 64af423 |
+| static IR drop | at most 3% per rail | VSS 3.05% (x = 262.4 um), VDD passed | **missed** | 19 | 64af423 |
+| slew, capacitance, clock-pin slew | Liberty and SDC limits | electrical passed; clock-pin slew 47.3 ps | passed | 19 | 64af423 |
+| routing | clean | router 0 violations (first pass 38,933; 2 h 04 min); routing passed | passed | 19 | 64af423 |
+| power at TT | estimate | 95.1 mW | \- | 19 | 64af423 |
+| pin lists | ldec's pins, north moved down | run 18's comparison on final databases passed (the same 669 pins); not run in run 19 | \- | 18 | 5fdba3d |
+| die area goal | at most 53,060 um2 | 53,053 um2 (the outline of release 1.0) | \- | 19 | 64af423 |
 
 ## Tools
 
@@ -133,7 +142,7 @@ ready low while a slot has room), which must pass, and must refuse tests/cases/r
 | `make floorplan`, `make place`, `make place-repair` | ldec through detailed placement and timing repair |
 | `make narrow-floorplan`, `make narrow-place` | ldec_narrow from the same netlist |
 | `make ci-flow` | both outlines through global placement, floorplan checks and early sign-off |
-| `make cts`, `make grt`, `make route`, `make gds` | ldec through the clock tree, global route, detailed route with the timing ECO (flow/eco.tcl) and the registers renamed to the RTL's names (flow/rename_registers.py), and GDS |
+| `make cts`, `make grt`, `make route`, `make gds` | ldec through the clock tree, global route, detailed route with the timing ECO (flow/eco.tcl swaps and resizes, then flow/eco_hold.tcl delay buffers for the hold misses left, with an incremental route) and the registers renamed to the RTL's names (flow/rename_registers.py), and GDS |
 | `make views`, `make narrow-views` | hand-off views of each revision: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin list; then scripts/check_views.py checks the two Liberty models against each other (every delay arc faster at FF than at SS) and their ports against the LEF and the pin list |
 | `make check-views-fault` | the same check refuses ldec's slow model written under the fast model's name |
 | `make compare-pins`, `make compare-pins-fault` | pin lists of both revisions compared (PIN_STAGE, default 6_final), and a bad list refused |
