@@ -108,7 +108,7 @@ After the sign-off
 
 - The port-register miss: g_stream[1].u_packer.g_lane[1].lane[0] is the
   last register of scan chain 0 (its output reaches scan_out[0]). The ECO's
-  port session, run by hand on 5_4_eco_skew.odb with a probe, gave the same
+  port session, run alone on 5_4_eco_skew.odb with a probe, gave the same
   arrival (602.86 ps) but did not count the register: it took port
   registers from the fe_ and lit_ ports only (2,056 of them). With the scan
   ports as well (commit f3318bb) it counts 2,084, finds the furthest 57.7 ps

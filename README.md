@@ -24,7 +24,7 @@ that fe_word_ready and fe_desc_ready stay high while the slot has room (interfac
 `signoff run signoff/ldec.toml --record` (signoff 1.6d, inside `make signoff-ldec SIGNOFF_ARGS=--record`, which
 renewed ldec's rows of runs/signoff.csv) printed **SIGNOFF PASS** for ldec on run 18's databases, built with the flow
 of commit 5fdba3d (28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record, the last
-because --record writes the figures instead of comparing them), and the target's own checks passed (run by hand with
+because --record writes the figures instead of comparing them), and the target's own checks passed (run one by one with
 the target's commands, after its recipe had stopped on a views step that a concurrent make broke; commit 33eeeb7 mends
 the recipe). The flow has changed since in ldec's ECO stages (the port session's register set and mean, a hold-buffer
 stage that copies a database with no hold miss left), and ldec has not been laid out again with it: run 19 rebuilt
