@@ -30,7 +30,8 @@ LDEC        := $(call RESULTS,ldec)
 NARROW      := $(call RESULTS,ldec_narrow)
 
 RTL_FILES    = $(shell jq -r '.files[]' design.json)
-STAGE_HOOKS := flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/grt_pre.tcl flow/grt_post.tcl \
+STAGE_HOOKS := flow/scan_stitch.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/grt_pre.tcl flow/grt_pre_narrow.tcl \
+               flow/grt_post.tcl \
                flow/eco.tcl flow/eco_resize.tcl flow/eco_hold.tcl
 HOOKS       := $(filter-out $(STAGE_HOOKS),$(wildcard flow/*.tcl)) $(wildcard flow/pins/*.txt) flow/config.mk \
                constraints/func.sdc
@@ -63,7 +64,7 @@ $(eval $(call STAMP_RULE,floorplan,$(HOOKS)))
 $(eval $(call STAMP_RULE,place,flow/scan_stitch.tcl))
 $(eval $(call STAMP_RULE,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl))
 $(eval $(call STAMP_RULE,grt,flow/grt_pre.tcl))
-$(eval $(call STAMP_RULE,grt_post,flow/grt_post.tcl))
+$(eval $(call STAMP_RULE,grt_post,flow/grt_pre_narrow.tcl flow/grt_post.tcl))
 $(eval $(call STAMP_RULE,eco,flow/eco.tcl flow/eco_apply.py flow/eco_resize.tcl flow/eco_resize.py))
 $(eval $(call STAMP_RULE,eco_hold,flow/eco_hold.tcl))
 $(eval $(call STAMP_RULE,gds,scripts/def_wire_ends.py))
@@ -127,9 +128,11 @@ $(NARROW)/3_3_place_gp.odb: $(LDEC)/3_3_place_gp.odb
 	$(ORFS) LEVEL=$(call level,$*) do-cts
 
 # Global route is judged before detailed routing starts. ldec_narrow's step
-# ends in flow/grt_post.tcl (slew repair again, scan-in hold buffers), which
-# sources global_connect.tcl as ldec's does.
-$(NARROW)/5_1_grt.odb: GRT_POST = POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_post.tcl
+# begins with flow/grt_pre_narrow.tcl (ldec's settings, then clock drivers
+# moved near a rail feed) and ends in flow/grt_post.tcl (slew repair again,
+# port balance, scan-in and SRAM-input hold buffers), which sources
+# global_connect.tcl as ldec's does.
+$(NARROW)/5_1_grt.odb: GRT_POST = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre_narrow.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_post.tcl
 $(NARROW)/5_1_grt.odb: $(call STAMP,grt_post)
 %/5_1_grt.odb: %/4_cts.odb $(call STAMP,grt)
 	$(ORFS) LEVEL=$(call level,$*) $(GRT_POST) do-5_1_grt

@@ -1,6 +1,6 @@
 # ============================================================================
 # grt_post.tcl : ldec_narrow's global route ends without slew misses, and
-#                with the scan-in hold misses buffered
+#                with the scan-in and SRAM-input hold misses buffered
 # ============================================================================
 
 # Sourced by the global-route step in place of global_connect.tcl for
@@ -8,7 +8,9 @@
 # run 09 kept the plain hook, and keeps it until ldec is rebuilt.
 #
 # Order: slew repair, clock-slew buffers, port balance, hold repair, scan-in
-# hold buffers, then a last slew repair if the hold buffers made a miss.
+# hold buffers, SRAM-input hold buffers, then a last slew repair if the hold
+# buffers made a miss. The clock drivers were moved near a rail feed before
+# the global route (flow/grt_pre_narrow.tcl).
 #
 # Run 10: the step's repair_design buffered 670 nets, and its final report
 # still listed 29 pins over the 320 ps slew limit (550.7 ps at
@@ -85,11 +87,16 @@ grt_post_state "before"
 # once routed (limit 53.3 ps at SS); in run 11 the tree step left them within
 # 40 ps but for two packer registers on an ungated leaf at +59.6 ps. Here the
 # branches are balanced again on the global routes' parasitics, towards
-# 25 ps of the mean at the slow corner: a branch (a clock gate, or the leaf
-# buffer of an ungated register) whose port registers all stand late is fed
-# from an earlier net of the ungated tree within 60 um, and one whose port
-# registers all stand early gets a BUFx2 ahead of it. Hold is repaired again
-# afterwards, since a branch that moves earlier launches earlier.
+# 30 ps of the mean at the slow corner: a branch (a clock gate, or the leaf
+# buffer of an ungated register) whose port registers all stand more than
+# 30 ps late is fed from an earlier net of the ungated tree within 60 um whose
+# arrival, with 0.3 ps for each um of the way, lies within 10 ps of what the
+# branch wants, and one whose port registers all stand more than 30 ps early
+# gets a BUFx2 ahead of it. The rounds end with a measure. Hold is repaired
+# again afterwards, since a branch that moves earlier launches earlier.
+# With the scan chains' ends counted, run 20's first try at 25 ps and with
+# no bound on the tap's miss retapped leaves that stood at +30 ps onto taps
+# 30 ps off what they wanted, and swung between -40.6 and +41.5 ps.
 proc gp_arrival {pin} {
     set vertex [lindex [$pin vertices] 0]
     set latest ""
@@ -189,7 +196,7 @@ proc grt_post_port_balance {} {
     }
 
     set edits 0
-    for {set round 0} {$round < 4} {incr round} {
+    for {set round 0} {$round < 5} {incr round} {
         sta::worst_slack_cmd max
         set values {}
         set arrivals {}
@@ -229,6 +236,9 @@ proc grt_post_port_balance {} {
             }
         }
         puts [format "grt_post: port round %d, mean %.1f ps, worst port register %+.1f ps" $round $mean $worst]
+        if {$round == 4} {
+            break
+        }
 
         # Taps: clock nets of the ungated tree
         set taps {}
@@ -255,7 +265,7 @@ proc grt_post_port_balance {} {
             set pin  [gp_sta_pin $branch]
             set now  [gp_arrival $pin]
             set name [[$branch getInst] getName]
-            if {$high > 25.0 && $low > -20.0} {
+            if {$high > 30.0 && $low > -20.0} {
                 set want [expr {$now - ($high + $low) / 2.0}]
                 lassign [[$branch getInst] getLocation] bx by
                 set best ""
@@ -269,21 +279,23 @@ proc grt_post_port_balance {} {
                     if {$distance > 60.0} {
                         continue
                     }
-                    set error [expr {abs($arrival + 0.3 * $distance - $want) + 0.2 * $distance}]
-                    if {$best eq "" || $error < $best} {
+                    set miss  [expr {abs($arrival + 0.3 * $distance - $want)}]
+                    set error [expr {$miss + 0.2 * $distance}]
+                    if {$miss <= 10.0 && ($best eq "" || $error < $best)} {
                         set best $error
                         set chosen [list $net $arrival $distance]
                     }
                 }
                 if {$best eq ""} {
-                    puts [format "grt_post: %s %+.1f to %+.1f ps, no earlier tap within 60 um" $name $low $high]
+                    puts [format "grt_post: %s %+.1f to %+.1f ps, no tap within 60 um that gives %.1f ps within 10 ps" \
+                              $name $low $high $want]
                     continue
                 }
                 dict incr taken [lindex $chosen 0]
                 lappend plan [list retap $branch {*}$chosen]
                 puts [format "grt_post: %s %+.1f to %+.1f ps, from %s (%.1f ps, %.0f um) for %.1f ps" \
                           $name $low $high [[lindex $chosen 0] getName] [lindex $chosen 1] [lindex $chosen 2] $want]
-            } elseif {$low < -25.0 && $high < 20.0} {
+            } elseif {$low < -30.0 && $high < 20.0} {
                 lappend plan [list delay $branch]
                 puts [format "grt_post: %s %+.1f to %+.1f ps, one delay buffer" $name $low $high]
             }
@@ -419,6 +431,103 @@ if {[catch {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM input hold, with room for the detailed route
+# ----------------------------------------------------------------------------
+
+# The SRAMs' clock comes late (the balance buffers that align it with the
+# registers' tree), and their inputs need 50 ps of hold. Run 19 ended this
+# step at +14.8 ps of hold, and after detailed routing g_stream[2].g_copy[0]'s
+# addr_in[6] stood at -5.8 ps at FF, which the swaps took only to -1.6 ps.
+# So every SRAM input whose hold slack lies under the step's margin plus
+# 25 ps gets BUFx2 RVT buffers on its worst hold path, one at a time, each at
+# the pin nearest the endpoint whose setup slack keeps the setup margin plus
+# the largest setup loss that one buffer has cost so far (the address pins
+# themselves have under 20 ps of setup at SS). wd_in has no hold check (see
+# the functional SDC).
+set ::grt_post_macro_target [expr {$::grt_post_margin_hold + 25.0}]
+set ::grt_post_macro_buffers 0
+proc grt_post_pin_slack {pin side} {
+    set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+    return [expr {$slack eq "" ? 1e9 : $slack}]
+}
+proc grt_post_buffer_point {endpoint need} {
+    set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+    if {$path eq ""} {
+        return ""
+    }
+    set pins {}
+    foreach point [get_property $path points] {
+        lappend pins [get_property $point pin]
+    }
+    foreach pin [lreverse $pins] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+            return ""
+        }
+        if {[grt_post_pin_slack $pin max] >= $need} {
+            return $pin
+        }
+    }
+    return ""
+}
+proc grt_post_macro_hold {hold_buffer dbu} {
+    set setup_margin $::env(SETUP_SLACK_MARGIN)
+    set step_loss 0.0
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max $::grt_post_macro_target \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_pins -quiet $pin] eq "" || [get_property $pin lib_pin_name] eq "clk"} {
+            continue
+        }
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeram_256x128"} {
+            continue
+        }
+        lappend pins $pin
+    }
+    puts [format "grt_post: %d SRAM input pins under %.1f ps of hold" [llength $pins] $::grt_post_macro_target]
+    if {![llength $pins]} {
+        return
+    }
+    global_route -start_incremental
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set hold_before  [grt_post_pin_slack $pin min]
+        set setup_before [grt_post_pin_slack $pin max]
+        set count 0
+        set stop "target reached"
+        while {[grt_post_pin_slack $pin min] < $::grt_post_macro_target} {
+            if {$count >= 8} {
+                set stop "8 buffers"
+                break
+            }
+            set at [grt_post_buffer_point $pin [expr {$setup_margin + $step_loss}]]
+            if {$at eq ""} {
+                set stop [format "no pin on the hold path keeps %.1f ps of setup" [expr {$setup_margin + $step_loss}]]
+                break
+            }
+            set setup [grt_post_pin_slack $at max]
+            set box [[sta::sta_to_db_pin $at] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell $hold_buffer -net [get_full_name [get_nets -of_objects $at]] -load_pins $at \
+                -location [list $x $y] -buffer_name macro_hold_buffer_$::grt_post_macro_buffers \
+                -net_name macro_hold_$::grt_post_macro_buffers
+            incr ::grt_post_macro_buffers
+            incr count
+            set step_loss [expr {max($step_loss, $setup - [grt_post_pin_slack $at max])}]
+        }
+        puts [format "grt_post: %s hold %+.1f -> %+.1f ps, setup %+.1f -> %+.1f ps, %d buffers (%s)" \
+                  $name $hold_before [grt_post_pin_slack $pin min] $setup_before [grt_post_pin_slack $pin max] $count $stop]
+    }
+    detailed_placement
+    global_route -end_incremental
+    grt_post_parasitics
+}
+
+# ----------------------------------------------------------------------------
 # Scan-in hold
 # ----------------------------------------------------------------------------
 
@@ -468,6 +577,14 @@ if {[catch {grt_post_si_hold $hold_buffer $dbu} message]} {
     grt_post_fail "scan-in hold" $message
 }
 puts "grt_post: $::grt_post_si_buffers scan-in hold buffers"
+
+if {[catch {
+    grt_post_macro_hold $hold_buffer $dbu
+    grt_post_state "SRAM input hold"
+} message]} {
+    grt_post_fail "SRAM input hold" $message
+}
+puts "grt_post: $::grt_post_macro_buffers SRAM input hold buffers"
 
 # A slew miss that the hold buffers made is repaired once more; repair_design
 # only adds delay on data nets, so hold stays as it is.
