@@ -52,13 +52,15 @@ all: place-repair
 # A stage is redone when the content of its scripts changes, not their dates:
 # each stamp holds the SHA-1 of its files and is rewritten only when that
 # changes, so a checkout or a touch that leaves the content alone rebuilds
-# nothing.
+# nothing. The new content goes to a temporary file of its own (mktemp), since
+# the sign-off targets run makes side by side that may write one stamp at
+# once.
 STAMP        = $(BUILD)/flow/$(1).stamp
 define STAMP_RULE
 $(call STAMP,$(1)): $(2)
 	mkdir -p $$(@D)
-	sha1sum $$^ > $$@.new
-	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	tmp=$$$$(mktemp $$@.XXXXXX); sha1sum $$^ > $$$$tmp; \
+	if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
 $(eval $(call STAMP_RULE,floorplan,$(HOOKS)))
 $(eval $(call STAMP_RULE,place,flow/scan_stitch.tcl))
@@ -83,8 +85,8 @@ place-repair: $(LDEC)/3_6_place_repair_timing.odb
 # the floorplan section change.
 $(BUILD)/flow/synth.settings: flow/config.mk design.json
 	mkdir -p $(@D)
-	{ sed '/^# Floorplan/,$$d' flow/config.mk; jq -r '.files[]' design.json; } > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	tmp=$$(mktemp $@.XXXXXX); { sed '/^# Floorplan/,$$d' flow/config.mk; jq -r '.files[]' design.json; } > $$tmp; \
+	if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 
 $(LDEC)/1_synth.odb: $(RTL_FILES) $(BUILD)/flow/synth.settings
 	$(ORFS) LEVEL=ldec clean_synth
@@ -208,7 +210,9 @@ ECO_PORTS    = ECO_ARGS="-in $(2) -out $(3) -corner slow -margin 10 -ports 40" L
 # Hold misses that the swaps left at either corner get delay buffers ahead of
 # their register data pins, with an incremental route (flow/eco_hold.tcl,
 # through ORFS so that the platform's settings come with it). Where none is
-# left, the database is copied unchanged.
+# left, the database is copied unchanged; Tcl's copy keeps the input's time
+# to the second, older than the input itself, so the output is touched, or
+# every make would build it again.
 ECO_HOLD     = ECO_ARGS="-in 5_4_eco_fast.odb -spef $(2)/5_4_eco_fast.spef -out 5_4_eco_hold.odb -target 5 -setup 10" \
                $(ORFS) LEVEL=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
                > $(WORK_HOME)/logs/asap7/$(1)/base/5_4_eco_hold.make.log 2>&1 \
@@ -220,6 +224,7 @@ ECO_HOLD     = ECO_ARGS="-in 5_4_eco_fast.odb -spef $(2)/5_4_eco_fast.spef -out 
 	grep '^eco hold' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_hold.log | tail -60
 	! grep '^ECO HOLD FAIL' $(WORK_HOME)/logs/asap7/$(call level,$*)/base/5_4_eco_hold.log
 	test -s $@
+	touch $@
 
 # The registers that synthesis named otherwise (words of an RTL array joined
 # into one wide word, generated names) take the RTL's names, so that the
