@@ -18,13 +18,22 @@ source [file join [file dirname [info script]] grt_pre.tcl]
 # 50 uW) stood on the 5.4 um stub west of the strap at x = 267.2 um, and the
 # rail rose from 15.3 mV at the strap to 21.3 mV at the stub's end. Clock
 # drivers switch every cycle, so each cell that drives a clock net and stands
-# further than 2.7 um from the nearest VSS or VDD strap that crosses its row
+# further than 3.5 um from the nearest VSS or VDD strap that crosses its row
+# (on such a stub: no cell of the open field is more than 2.7 um from one)
 # is moved to 2.0 um from it, toward it, and legalised, before the global
 # route, so that the route, its repairs and flow/grt_post.tcl see the clock
-# as it stays. Run 20's first try moved them after the global route, in
-# flow/grt_post.tcl: the incremental global route of the moved clock nets
-# then took hold from +14.5 to -46.9 ps, which the hold repair could not
-# mend.
+# as it stays. The SRAMs' clock chains (clock_balance_buffer_*,
+# sram_clock_buffer_*) stay where the tree step put them, since their delays
+# align the SRAM clocks with the registers'.
+#
+# Run 20 tried two wider rules. Moving every clock driver further than
+# 2.7 um (270 cells, the chains among them) after the global route, in
+# flow/grt_post.tcl, took hold from +14.5 to -46.9 ps through the
+# incremental reroute of the moved nets. The same rule before the global
+# route left the global route clean, but the step's hold repair then stuck
+# at -15.9 ps on SRAM address pins for 42 minutes (run 19: 22 minutes to
+# +15.0 ps), and the incremental routes of flow/grt_post.tcl ended with
+# congestion (GRT-0116).
 proc grt_pre_strap_xs {net_name layer_name} {
     set block [ord::get_db_block]
     set straps {}
@@ -56,7 +65,7 @@ proc grt_pre_nearest_strap {straps cx ylo yhi} {
 proc grt_pre_rail_feed {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    set far   [expr {round(2.7 * $dbu)}]
+    set far   [expr {round(3.5 * $dbu)}]
     set near  [expr {round(2.0 * $dbu)}]
     set vss [grt_pre_strap_xs VSS M5]
     set vdd [grt_pre_strap_xs VDD M5]
@@ -71,7 +80,8 @@ proc grt_pre_rail_feed {} {
                 set drives_clock 1
             }
         }
-        if {!$drives_clock || [[$inst getMaster] isBlock]} {
+        if {!$drives_clock || [[$inst getMaster] isBlock] ||
+            [regexp {^(clock_balance_buffer|sram_clock_buffer)} [$inst getName]]} {
             continue
         }
         set box [$inst getBBox]
@@ -95,7 +105,7 @@ proc grt_pre_rail_feed {} {
             lappend moves [list $inst $shift $worst]
         }
     }
-    puts "grt_pre: [llength $moves] clock drivers further than 2.7 um from a rail feed"
+    puts "grt_pre: [llength $moves] clock drivers further than 3.5 um from a rail feed"
     if {![llength $moves]} {
         return 0
     }
@@ -122,7 +132,7 @@ proc grt_pre_rail_feed {} {
             }
         }
     }
-    puts "grt_pre: [llength $moves] clock drivers moved, $left still further than 2.7 um"
+    puts "grt_pre: [llength $moves] clock drivers moved, $left still further than 3.5 um"
     return [llength $moves]
 }
 grt_pre_rail_feed
