@@ -114,18 +114,20 @@ listed below.
 ============ ============== ============== ==================================
 revision     VDD points     VSS points     IR drop
 ============ ============== ============== ==================================
-ldec         34 (2 rows)    32 (2 rows)    2.66% VDD, 2.90% VSS in run 18
+ldec         34 (2 rows)    32 (2 rows)    2.66% VDD, 2.90% VSS in run 20
 ldec_narrow  34 (2 rows)    32 (2 rows)    VSS 3.05% in runs 18 and 19,
                                            over the limit (2.74% in runs
-                                           13b to 17)
+                                           13b to 17); not measured since
 ============ ============== ============== ==================================
 
 The centres of the VSS pads at y = 100 um lie 1.18 um past the north edge
 of ldec_narrow's 98.82 um die, and the pads cover its top 6.8 um, so that
-row feeds the VSS straps at their north ends (y = 96.669 um). ldec_narrow's
-VSS drop peaks at the clock buffers of its field branches (x = 262 um): 3.05%
-in run 18, over the limit and not signed off, against 2.74% in runs 13b to
-17. The IR drop limit of 3% per rail is
+row feeds the VSS straps at their north ends (y = 96.669 um). In both
+revisions the VSS drop peaks at a clock buffer at x = 262.4 um, the west end
+of the rows of the first channel of the SRAM field: 2.90% in ldec (run 20),
+3.05% in ldec_narrow (runs 18 and 19), over the limit and not signed off.
+In run 19's ldec_narrow that row's rail runs 5.4 um west of the channel's
+only VSS strap, fed from one end, with four clock buffers on it. The IR drop limit of 3% per rail is
 the block's own share, from the bumps to the cells, and the chip budgets the
 drop above the bumps. Each SRAM is taken at 3 mW.
 
@@ -233,20 +235,20 @@ on a written model.
 Checks of each view
 -------------------
 
-The table below gives what each view has been checked against. Run 18 wrote
-ldec's views from the build of commit 5fdba3d (``make views`` inside ``make
-signoff-ldec``), and that build's sign-off covered the files named below.
-ldec_narrow is not signed off on that build nor on run 19's (hold,
-port-register arrival and VSS drop missed in both), so no ldec_narrow views
-of the current RTL are handed over; the column
-gives what its sign-off had passed when the run was recorded. scripts/check_views.py, which both view targets run, reads
+The table below gives what each view has been checked against. Run 20 wrote
+ldec's views from the build of the flow of commit 30fcc75 (``make views``
+inside ``make signoff-ldec``), and that build's sign-off covered the files
+named below. ldec_narrow is not signed off on run 18's build nor on run
+19's (hold, port-register arrival and VSS drop missed in both), so no
+ldec_narrow views of the current RTL are handed over; its column gives what
+run 18's sign-off of it had passed. scripts/check_views.py, which both view targets run, reads
 the two Liberty models, the LEF abstract and the pin list of a revision:
 every delay arc of the FF model must be faster than the same arc of the SS
 model (a model written with both corners loaded carries the slow delays),
 every output must have an arc from a clock edge in both models, and the
 models, the LEF and the pin list must name the same ports. It fails on a
 file or line that it cannot read, and ``make check-views-fault`` shows it
-refusing ldec's SS model copied under the FF model's name. On run 18's ldec
+refusing ldec's SS model copied under the FF model's name. On run 20's ldec
 views it counted 669 ports, 231 outputs, 462 delay tables and 1,693
 constraint tables; clk to an output takes at most 1,114 ps at SS and 656.8
 ps at FF (fe_word_ready[3]). In the netlists every register carries its RTL
@@ -257,19 +259,19 @@ registered in place of the address of utf8_last's case table.
 ================= ================================= ===================== ======================
 view              checked against                   ldec                  ldec_narrow
 ================= ================================= ===================== ======================
-GDS               sign-off DRC and LVS              run 18, passed        lvs passed, drc open
-LEF abstract      port names against both Liberty   run 18, passed        not written
+GDS               sign-off DRC and LVS              run 20, passed        lvs passed, drc open
+LEF abstract      port names against both Liberty   run 20, passed        not written
                   models and the pin list
                   (check_views.py); not its
                   shapes or obstructions
-Liberty SS and FF check_views.py: FF faster than SS run 18, passed        not written
+Liberty SS and FF check_views.py: FF faster than SS run 20, passed        not written
                   on every delay arc, a clock-edge
                   arc to every output, the ports
                   of the LEF and the pin list
-netlist           sign-off gatesim, equiv and rtl   run 18, passed        equiv, rtl passed
+netlist           sign-off gatesim, equiv and rtl   run 20, passed        equiv, rtl passed
 SPEF              nothing yet (sign-off extracts    not checked           not checked
                   its own parasitics)
-SDC               sign-off sdc, constrained and     run 18, passed        run 18, passed
+SDC               sign-off sdc, constrained and     run 20, passed        run 18, passed
                   exceptions
 pin list          compare_pins.py against ldec      final, passed         final, passed
 ================= ================================= ===================== ======================

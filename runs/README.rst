@@ -57,6 +57,9 @@ run  level          commit       stage reached         WNS      TNS       hold  
 19b  ldec_narrow    6e1bab3      global route, stopped -11.9    \-        -59.2   0        \-     \-       19_narrow_hold_repair.rst
 19c  ldec_narrow    bed5c51      global route          -12.1    \-        +14.8   0        \-     \-       19_narrow_hold_repair.rst
 19d  ldec_narrow    64af423      GDS, ECO, partial     +10.1    0         -1.6    0        0      12,918   19_narrow_hold_repair.rst
+20a  ldec           30fcc75      GDS, ECO, sign-off    +10.2    0         +2.4    0        0      12,875   20_ldec_current_flow.rst
+20b  ldec_narrow    30fcc75      global route, stopped -21.4    \-        -46.9   \-       \-     \-       20_ldec_current_flow.rst
+20c  ldec_narrow    c50fca5      global route, failed  \-       \-        +4.6    >0       \-     \-       20_ldec_current_flow.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -114,6 +117,17 @@ pass 38,933, 0 violations after 8 passes, 2 h 04 min) and ran the ECO stages
 of commits 68340f3 to 64af423; its figures are sign-off's own from
 ``signoff run signoff/ldec_narrow.toml --only timing,layout`` (SIGNOFF
 PARTIAL; slack, clocks and ir open), and its area is sign-off's cell area.
+
+Run 20a laid ldec out again from run 19's global route with the flow of
+commit 30fcc75; its figures are sign-off's own from ``make signoff-ldec
+SIGNOFF_ARGS=--record`` (SIGNOFF PASS) and equal run 18b's. Runs 20b and
+20c are tries at ldec_narrow's global route that moved clock drivers toward
+the rails' feeds: 20b inside flow/grt_post.tcl (on the flow of commit 30fcc75, a form that
+was never committed; the figures are the hook's state line after the
+moves), stopped;
+20c before the route (commit c50fca5), whose hold figure is the step's
+repair_timing closing line and whose hook then stopped with congestion in
+its incremental routes (GRT-0116), so no database was written.
 
 Run 07a used commit 3927366's flow/macros.tcl without its partial blockages
 (banks paired by copy only); 07b used the commit as it stands.

@@ -8,7 +8,7 @@ outline that gives up a strip along the north edge.
 
 ![ldec after routing](runs/ldec_routed.png)
 
-*ldec routed (run 18, commit 5fdba3d; scripts/layout_picture.py writes this picture from the final database): macros in blue, scan flops in orange, other cells in green, pins in red. The six facing macro
+*ldec routed (run 20, flow of commit 30fcc75; scripts/layout_picture.py writes this picture from the final database, and it is byte for byte run 18's): macros in blue, scan flops in orange, other cells in green, pins in red. The six facing macro
 pairs stand flush with the south edge at the east end.*
 
 ![ldec_narrow after routing](runs/ldec_narrow_routed.png)
@@ -18,52 +18,46 @@ pairs stand flush with the south edge at the east end.*
 
 ## Status
 
-**ldec signed off on the RTL of commit 11d63a8 (run 18); ldec_narrow not yet (runs 18 and 19).** The word buffer and
-the descriptor queue reserve an entry for the transfer captured at an edge only when one was offered to the slot, so
-that fe_word_ready and fe_desc_ready stay high while the slot has room (interface specification, sections 4 and 5).
-`signoff run signoff/ldec.toml --record` (signoff 1.6d, inside `make signoff-ldec SIGNOFF_ARGS=--record`, which
-renewed ldec's rows of runs/signoff.csv) printed **SIGNOFF PASS** for ldec on run 18's databases, built with the flow
-of commit 5fdba3d (28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record, the last
-because --record writes the figures instead of comparing them), and the target's own checks passed (run one by one with
-the target's commands, after its recipe had stopped on a views step that a concurrent make broke; commit 33eeeb7 mends
-the recipe). The flow has changed since in ldec's ECO stages (the port session's register set and mean, a hold-buffer
-stage that copies a database with no hold miss left), and ldec has not been laid out again with it: run 19 rebuilt
-ldec to global route only (setup +8.88 ps, as in run 18), since the machine runs one detailed route at a time and
-ldec_narrow's came first.
+**ldec is signed off on the RTL of commit 11d63a8 with the flow as it stands (run 20); ldec_narrow is not (runs 19
+and 20).** The word buffer and the descriptor queue reserve an entry for the transfer captured at an edge only when
+one was offered to the slot, so that fe_word_ready and fe_desc_ready stay high while the slot has room (interface
+specification, sections 4 and 5).
 
-**ldec_narrow: run 19 found the cause of run 18's hold misses and leaves three items open.** In ldec_narrow's
-global-route step (flow/grt_post.tcl), the port balance retaps late port-register leaves by odb; the estimator kept
-those nets marked stale, so the hold repair and the scan-in hold chains after it stopped with EST-0104, the hook
-printed the error and went on, and the stage ended at -59.2 ps of hold (run 18's record had quoted the figures from
-before the port balance). Commit bed5c51 clears the marks with a placement estimate before each global-route estimate,
-and makes the stage fail if a step stops. Run 19 then routed ldec_narrow again (2 h 04 min, 0 violations) and ran the
-ECO stages; a partial sign-off (`signoff run signoff/ldec_narrow.toml --only timing,layout`, SIGNOFF PARTIAL) left:
+Run 20 laid ldec out again from its global route with the flow of commit 30fcc75 (ldec's stages are the same through
+commit 7a813c5) and ran `make signoff-ldec SIGNOFF_ARGS=--record` (signoff 1.6d): **SIGNOFF PASS ldec: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record** (the last because --record writes the figures
+instead of comparing them; runs/signoff.csv came out unchanged). The detailed route repeated run 18's passes, the ECO
+stages gave the same lines (the port session now counts the scan chains' ends: 2,084 port registers, one SLVT leaf
+swap, 59.6 to 50.8 ps), the hold stage found no miss and copied its input, and every sign-off figure equals run 18's.
+The target's own checks passed: the views with scripts/check_views.py (and the fast model with the slow delays
+refused), the clock report, the threshold-voltage and cell-count check, the floorplan check, the scan shift of every
+chain (a cut chain refused), the four-state reset check and the write-data hold proof. Its RTL miter stopped when two
+of its makes wrote one stamp file at once (commit 6b466d5 gives each its own temporary file), and passed when run
+again alone with `make rtl-miter rtl-miter-fault` on the same databases (80,967 points of the synthesized and of the
+final netlist, the planted fault refused).
 
-- hold -1.6 ps at FF on one endpoint (u_table_write.g_pair[1].row[6] to g_stream[2].g_copy[0]'s addr_in[6]), down
-  from -45.3 ps on 18 endpoints in run 18. The ECO's hold stage (flow/eco_hold.tcl) now buffers the branch of the hold
-  path that has setup room; its plan gives +8.7 ps there, but its incremental detailed route works through the whole
-  die (10% of a pass in 6 minutes) and was stopped, so no database with the buffer has been signed off;
+**ldec_narrow: three items stay open from run 19's partial sign-off** (`signoff run signoff/ldec_narrow.toml --only
+timing,layout`, databases of commit 64af423, SIGNOFF PARTIAL):
+
+- hold -1.6 ps at FF on one endpoint (u_table_write.g_pair[1].row[6] to g_stream[2].g_copy[0]'s addr_in[6]);
 - the port registers' clock arrival, 57.7 ps after the mean at SS against 53.3, on the last registers of two scan
-  chains, which the port balance and the ECO's port session did not count (commit f3318bb counts them; not yet run
-  on a layout);
-- static IR drop on VSS, 3.05% against 3% at the same clock buffer as in run 18 (not yet worked on).
+  chains;
+- static IR drop on VSS, 3.05% against 3%, at the west end of a row in the first channel of the SRAM field, where a
+  rail stub fed from one end carries four clock buffers.
 
-signoff/pending lists the three. The last signed-off ldec_narrow is release 1.0's (run 17, commit 0a17bab, with the
-release bars), on the RTL before the ready change, so no ldec_narrow views of the current RTL are handed over. Closing
-ldec_narrow takes a layout of both revisions with the flow as it now stands (about 6.5 hours for `make signoff`) and
-its full sign-off, which reads ldec's final database as the [frozen] start.
+Run 20 changed ldec_narrow's global route for all three (commits c50fca5 and 7a813c5): clock drivers on such a rail
+stub move next to a feed before the route (flow/grt_pre_narrow.tcl); SRAM inputs get hold buffers to 25 ps beyond
+the step's margin, on the branch of the hold path that has setup room; the port balance counts the scan chains' ends,
+acts beyond 30 ps and takes a tap only if it lands within 10 ps of what the branch wants. Two wider rules (270 clock
+drivers moved, after and before the route) broke the step (run 20's record); the narrower rule is the one committed,
+and its global route, detailed route and sign-off are still to run. signoff/pending lists
+the three items. The last signed-off ldec_narrow is release 1.0's (run 17, commit 0a17bab), on the RTL before the
+ready change, so no ldec_narrow views of the current RTL are handed over.
 
-How run 19 was built, on 15 cores and 47 GB, 12 threads a stage: synthesis to ldec's and ldec_narrow's global routes
-side by side in about an hour (ldec_narrow's global route again after commit bed5c51, 43 min); ldec_narrow's detailed
-route 2 h 04 min (passes 38,933, 6,190, 4,778, 217, 17, 3, 3, 0; peak 40.4 GB); its ECO stages, finish and GDS
-in about 25 minutes; the partial sign-off 12 minutes.
-
-The project's own checks passed for ldec on run 18's databases: the RTL miter (80,967 points, synthesized and final
-netlists; a planted fault refused), the scan shift of every chain (a cut chain refused), the four-state reset check,
-the write-data hold proof, the floorplan check, the threshold-voltage and cell-count check, the views with
-scripts/check_views.py (a fast model with the slow delays refused), and the input ready rule
-(scripts/check_ready_rule.sh, with its planted fault). For ldec_narrow on the current RTL, only run 18's pin-list
-comparison has run (passed: the same 669 pins, south and west pins in place, north pins in ldec's order).
+How run 20 was built, on 15 cores and 47 GB, 12 threads a stage: ldec from its global route (run 19's, same
+content) through detailed route (1 h 16 min, peak 39.7 GB; passes 26,222, 3,121, 1,779, 29, 0), ECO stages,
+finish and GDS, 1 h 28 min in all; `make signoff-ldec` about 25 minutes; ldec_narrow's global route about an hour
+a try.
 
 Every ECO stage of the flow (flow/eco.tcl, flow/eco_resize.tcl, flow/eco_hold.tcl) runs on each new layout, so no
 script or patch that served only an earlier layout is kept outside the build.
@@ -71,30 +65,30 @@ script or patch that served only an earlier layout is kept outside the build.
 **RTL freeze: commit 55dd8b4.** An RTL change after it names its reason (a report, a review finding or a failing
 test) in its commit. Commit 11d63a8 is the one such change, for the input ready rule above.
 
-The figures below are from run 18's sign-off of ldec (`make signoff-ldec SIGNOFF_ARGS=--record`, databases of commit
-5fdba3d).
+The figures below are from run 20's sign-off of ldec (`make signoff-ldec SIGNOFF_ARGS=--record`, databases of the
+flow of commit 30fcc75); they equal run 18's.
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | +10.2 ps (func; map2_context[1] to g_stream[1].g_copy[0]'s addr_in[2]), sign-off's timing on extracted parasitics; macro paths are estimates (typical-only SRAM view, 10% derate) | 18 | 5fdba3d |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +2.4 ps (FF, g_stream[1].u_word_buffer.g_entry[1].data[122] to u_turn.w1_bits[58]; +11.2 ps at SS), extracted | 18 | 5fdba3d |
-| port registers' clock arrival | within 53 ps of the mean | 50.8 ps at SS, 48.1 at TT, 47.8 at FF (u_table_write.ready_q, after the ECO's SLVT leaf buffer) | 18 | 5fdba3d |
-| clock-pin slew at TT | at most 60 ps | 50.5 ps (u_context_map.g_row[58].trees[28]) | 18 | 5fdba3d |
-| clock insertion at SS | mean at most 520 ps (specification) | 512.0 ps, spread 197.2 ps (sign-off's clock figures), extracted | 18 | 5fdba3d |
-| slew at SS | at most 320 ps | 0 pins over; worst place13590/A 297.8 ps | 18 | 5fdba3d |
-| throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 18 | 5fdba3d |
-| cells | about 50,000 (estimate) | 56,637 synthesized (INPUT_DEPTH 2, the smallest depth); 74,732 in the final layout with taps, fill not counted | 18 | 5fdba3d |
-| starting utilization | 50% (ldec), 55% (ldec_narrow) | 50.0% at the floorplan; placement density target 0.40 | 18 | 5fdba3d |
-| signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 850.3 mm, 0 router violations; routing, drc and lvs passed | 18 | 5fdba3d |
-| static IR drop | at most 3% per rail | 2.66% on VDD, 2.90% on VSS | 18 | 5fdba3d |
-| power at TT | estimate | 92.4 mW (SRAM power from Liberty: an estimate) | 18 | 5fdba3d |
-| coverage | 90% of lines and branches | 99.57% and 99.66% | 18 | 5fdba3d |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 caught (one survivor, 5, an entry bit that is stored and never decoded) | 18 | 5fdba3d |
+| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | +10.2 ps (func; map2_context[1] to g_stream[1].g_copy[0]'s addr_in[2]), sign-off's timing on extracted parasitics; macro paths are estimates (typical-only SRAM view, 10% derate) | 20 | 30fcc75 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +2.4 ps (FF, g_stream[1].u_word_buffer.g_entry[1].data[122] to u_turn.w1_bits[58]; +11.2 ps at SS), extracted | 20 | 30fcc75 |
+| port registers' clock arrival | within 53 ps of the mean | 50.8 ps at SS, 48.1 at TT, 47.8 at FF (u_table_write.ready_q, after the ECO's SLVT leaf buffer) | 20 | 30fcc75 |
+| clock-pin slew at TT | at most 60 ps | 50.5 ps (u_context_map.g_row[58].trees[28]) | 20 | 30fcc75 |
+| clock insertion at SS | mean at most 520 ps (specification) | 512.0 ps, spread 197.2 ps (sign-off's clock figures), extracted | 20 | 30fcc75 |
+| slew at SS | at most 320 ps | 0 pins over; worst place13590/A 297.8 ps | 20 | 30fcc75 |
+| throughput (workload) | literals_per_kcycle at least 1,990 | 2,003 | 20 | 30fcc75 |
+| cells | about 50,000 (estimate) | 56,637 synthesized (INPUT_DEPTH 2, the smallest depth); 74,732 in the final layout with taps, fill not counted | 20 | 30fcc75 |
+| starting utilization | 50% (ldec), 55% (ldec_narrow) | 50.0% at the floorplan; placement density target 0.40 | 20 | 30fcc75 |
+| signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 850.3 mm, 0 router violations; routing, drc and lvs passed | 20 | 30fcc75 |
+| static IR drop | at most 3% per rail | 2.66% on VDD, 2.90% on VSS | 20 | 30fcc75 |
+| power at TT | estimate | 92.4 mW (SRAM power from Liberty: an estimate) | 20 | 30fcc75 |
+| coverage | 90% of lines and branches | 99.57% and 99.66% | 20 | 30fcc75 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 caught (one survivor, 5, an entry bit that is stored and never decoded) | 20 | 30fcc75 |
 | input ready rule | ready high while the slot has room | no cycle of ready low with room in any bench run; registered_ready decodes every stream, and starves a slot with the old reservation (tests/cases/ready_reserved_on_own_value.patch) | 18 | a2e39ae |
-| netlist against the RTL | rtl check | passed: 19,517 registers, 1,668 macro inputs and 215 outputs proved equal; own miter: 80,967 points equal, synthesized and final netlists, a planted fault refused | 18 | 5fdba3d |
-| die area goal | at most 58,130 um2 | 58,127 um2 | 18 | 5fdba3d |
+| netlist against the RTL | rtl check | passed: 19,517 registers, 1,668 macro inputs and 215 outputs proved equal; own miter: 80,967 points equal, synthesized and final netlists, a planted fault refused | 20 | 30fcc75 |
+| die area goal | at most 58,130 um2 | 58,127 um2 | 20 | 30fcc75 |
 
-Closed for ldec (run 18): the specification (doc/), the reference model and vectors, the RTL at full size, the
+Closed for ldec (run 20): the specification (doc/), the reference model and vectors, the RTL at full size, the
 testbench, coverage and mutants, gate-level simulation of both netlists, the four-state reset check, constraints for
 both modes with the proven write-data hold exception, scan stitching and the scan shift of every chain on the final
 netlist, the clock tree (insertion, port skew and clock-pin slew), routing with no violation, setup and hold at every
