@@ -34,16 +34,40 @@ source [file join [file dirname [info script]] grt_pre.tcl]
 # at -15.9 ps on SRAM address pins for 42 minutes (run 19: 22 minutes to
 # +15.0 ps), and the incremental routes of flow/grt_post.tcl ended with
 # congestion (GRT-0116).
+# The straps of the SRAMs' own grid (over each macro and its halo) feed the
+# macro's pins, not the rails, and are left out.
 proc grt_pre_strap_xs {net_name layer_name} {
     set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set halo  [expr {round(2.0 * $dbu)}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                 [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
     set straps {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
                 continue
             }
-            if {[$box getDY] > [$box getDX]} {
-                lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+            if {[$box getDY] <= [$box getDX]} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set over 0
+            foreach macro $macros {
+                lassign $macro mx0 my0 mx1 my1
+                if {$x > $mx0 && $x < $mx1 && [$box yMin] < $my1 && [$box yMax] > $my0} {
+                    set over 1
+                    break
+                }
+            }
+            if {!$over} {
+                lappend straps [list $x [$box yMin] [$box yMax]]
             }
         }
     }
