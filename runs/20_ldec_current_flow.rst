@@ -104,5 +104,16 @@ Tries:
   the port balance stopped, and the stage was stopped.
 - 20d: only drivers more than 3.5 um from a feed, the SRAM clock chains
   (clock_balance_buffer_*, sram_clock_buffer_*) kept in place (commit
-  7a813c5): 99 drivers moved. Its global route, detailed route and sign-off
-  had not finished when this record was written.
+  7a813c5): 99 drivers moved, 47 of them legalised back. The nearest-strap
+  search had taken the SRAM grid's M5 straps, over the macros, which feed
+  no rail: max_length18047 (21 uW, on the stub of the peak) was sent west
+  toward the macro. Stopped after 20 minutes, in the route's own repair.
+- A check of the moves without routing: sign-off's VSS script of run 19
+  (ir/VSS.tcl, run 19's instance powers and feed points) run on the clock
+  tree database after the moves. Its run-time setting reads higher than
+  sign-off (35.6 mV at clkbuf_5_31_0_clk_regs with no move, where sign-off
+  read 21.3 mV on the routed database), so only the ratios count: 33.1 mV
+  with 20d's moves, 29.8 mV with commit 86b8cda's (the SRAM grid's straps
+  left out; all 99 drivers within 3.5 um), a sixth lower, the peak then on
+  the SRAM clock chains at x = 262.4 and 271.2 um.
+- 20e: commit 86b8cda, started at 00:52.

@@ -45,7 +45,7 @@ timing,layout`, databases of commit 64af423, SIGNOFF PARTIAL):
 - static IR drop on VSS, 3.05% against 3%, at the west end of a row in the first channel of the SRAM field, where a
   rail stub fed from one end carries four clock buffers.
 
-Run 20 changed ldec_narrow's global route for all three (commits c50fca5 and 7a813c5): clock drivers on such a rail
+Run 20 changed ldec_narrow's global route for all three (commits c50fca5, 7a813c5 and 86b8cda): clock drivers on such a rail
 stub move next to a feed before the route (flow/grt_pre_narrow.tcl); SRAM inputs get hold buffers to 25 ps beyond
 the step's margin, on the branch of the hold path that has setup room; the port balance counts the scan chains' ends,
 acts beyond 30 ps and takes a tap only if it lands within 10 ps of what the branch wants. Two wider rules (270 clock
