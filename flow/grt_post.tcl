@@ -7,9 +7,9 @@
 # ldec_narrow only (Makefile, POST_GLOBAL_ROUTE_TCL). ldec's global route of
 # run 09 kept the plain hook, and keeps it until ldec is rebuilt.
 #
-# Order: slew repair, clock-slew buffers, port balance, hold repair, scan-in
-# hold buffers, SRAM-input hold buffers, then a last slew repair if the hold
-# buffers made a miss. The clock drivers were moved near a rail feed before
+# Order: slew repair, clock-slew buffers, port balance, SRAM-input hold
+# buffers, hold repair, scan-in hold buffers, then a last slew repair if the
+# hold buffers made a miss. The clock drivers were moved near a rail feed before
 # the global route (flow/grt_pre_narrow.tcl).
 #
 # Run 10: the step's repair_design buffered 670 nets, and its final report
@@ -411,26 +411,6 @@ if {[catch {grt_post_clock_slew} message]} {
 }
 
 # ----------------------------------------------------------------------------
-# Port balance and hold repair, on the final clock
-# ----------------------------------------------------------------------------
-
-# Run 11 balanced the port branches and repaired hold before the slew repair
-# and the clock-slew buffers above; one of those buffers (on the leaf that
-# clocks u_table_write.g_pair[1]'s gate) then moved its registers' clock, and
-# their paths into g_stream[2].g_copy[0]'s address pins missed hold by
-# 13.6 ps at FF in run 12's sign-off, where the routed block's ECO could not
-# mend them. So every step that moves a clock or adds a buffer to a data net
-# comes first, and hold is repaired last, on the clock as it will stay.
-if {[catch {
-    grt_post_port_balance
-    repair_timing_helper -hold
-    grt_post_reroute
-    grt_post_state "port balance and hold repair"
-} message]} {
-    grt_post_fail "port balance and hold repair" $message
-}
-
-# ----------------------------------------------------------------------------
 # SRAM input hold, with room for the detailed route
 # ----------------------------------------------------------------------------
 
@@ -528,6 +508,38 @@ proc grt_post_macro_hold {hold_buffer dbu} {
 }
 
 # ----------------------------------------------------------------------------
+# Port balance and hold repair, on the final clock
+# ----------------------------------------------------------------------------
+
+# Run 11 balanced the port branches and repaired hold before the slew repair
+# and the clock-slew buffers above; one of those buffers (on the leaf that
+# clocks u_table_write.g_pair[1]'s gate) then moved its registers' clock, and
+# their paths into g_stream[2].g_copy[0]'s address pins missed hold by
+# 13.6 ps at FF in run 12's sign-off, where the routed block's ECO could not
+# mend them. So every step that moves a clock or adds a buffer to a data net
+# comes first, and hold is repaired last, on the clock as it will stay.
+# The SRAM inputs get their buffers between the two: in run 20 the route's
+# own hold repair stood at -13 to -16 ps on SRAM address pins for its last
+# half hour, which only a buffer on a branch with setup room can mend.
+if {[catch {grt_post_port_balance} message]} {
+    grt_post_fail "port balance" $message
+}
+if {[catch {
+    grt_post_macro_hold [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0] [[ord::get_db_block] getDbUnitsPerMicron]
+    grt_post_state "SRAM input hold"
+} message]} {
+    grt_post_fail "SRAM input hold" $message
+}
+puts "grt_post: $::grt_post_macro_buffers SRAM input hold buffers"
+if {[catch {
+    repair_timing_helper -hold
+    grt_post_reroute
+    grt_post_state "port balance and hold repair"
+} message]} {
+    grt_post_fail "hold repair" $message
+}
+
+# ----------------------------------------------------------------------------
 # Scan-in hold
 # ----------------------------------------------------------------------------
 
@@ -577,14 +589,6 @@ if {[catch {grt_post_si_hold $hold_buffer $dbu} message]} {
     grt_post_fail "scan-in hold" $message
 }
 puts "grt_post: $::grt_post_si_buffers scan-in hold buffers"
-
-if {[catch {
-    grt_post_macro_hold $hold_buffer $dbu
-    grt_post_state "SRAM input hold"
-} message]} {
-    grt_post_fail "SRAM input hold" $message
-}
-puts "grt_post: $::grt_post_macro_buffers SRAM input hold buffers"
 
 # A slew miss that the hold buffers made is repaired once more; repair_design
 # only adds delay on data nets, so hold stays as it is.
