@@ -116,4 +116,28 @@ Tries:
   with 20d's moves, 29.8 mV with commit 86b8cda's (the SRAM grid's straps
   left out; all 99 drivers within 3.5 um), a sixth lower, the peak then on
   the SRAM clock chains at x = 262.4 and 271.2 um.
-- 20e: commit 86b8cda, started at 00:52.
+- 20e: commit 86b8cda, and flow/grt_post.tcl of commit 64f1590 (the SRAM
+  input buffers before the hook's hold repair; the hook is read when the
+  step reaches it, 40 minutes in, after that commit), 39 min:
+
+  - 99 clock drivers moved, all within 3.5 um of a feed; global route clean
+    (0 overflow, 1,362,586 um). The step's repair_timing took 21 minutes
+    (105 hold buffers); the hook began at +2.7 ps setup and +14.6 ps hold.
+  - Port balance: round 0 worst port register +68.6 ps from the mean
+    (clkbuf_leaf_182 and _176 as in runs 18 and 19), 5 branch edits, round
+    1 worst +23.2 ps with nothing more to do.
+  - SRAM inputs: 59 pins under 40 ps of hold, 175 buffers; 55 reached the
+    target and 4 stopped at 8 buffers (+33.8 to +39.1 ps). The hook's state
+    line then read -30.7 ps of setup and -49.4 ps of hold; the hold repair
+    after it (82 buffers, 60 s) ended at +15.0 ps. No scan-in pin was under
+    the margin.
+  - Closing line: 0 slew, 0 capacitance violations; setup WNS -30.6 ps;
+    hold WNS +15.0 ps. A fresh session on the written database (guides
+    read, global-route parasitics) gives +38.1 ps of setup at SS
+    (fe_word_valid to g_stream[3].u_word_buffer.ready_q); the two were not
+    reconciled.
+  - The VSS check above on this database: 29.9 mV at the peak, on
+    clock_balance_buffer_33 and _35 (x = 262.4 um, y = 24.84 um), against
+    35.6 mV for the clock-tree database with no move.
+  - Detailed route started at 01:37 (the stamp of the hook rewritten and the
+    database touched, since the make had stamped the earlier content).

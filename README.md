@@ -50,7 +50,9 @@ stub move next to a feed before the route (flow/grt_pre_narrow.tcl); SRAM inputs
 the step's margin, on the branch of the hold path that has setup room; the port balance counts the scan chains' ends,
 acts beyond 30 ps and takes a tap only if it lands within 10 ps of what the branch wants. Two wider rules (270 clock
 drivers moved, after and before the route) broke the step (run 20's record); the narrower rule is the one committed,
-and its global route, detailed route and sign-off are still to run. signoff/pending lists
+and its global route ran clean (run 20e: no overflow; hold +15.0 ps; port registers within 23.2 ps of the mean;
+sign-off's VSS script on that database reads a sixth under the unmoved tree's figure); its detailed route, ECO
+stages and sign-off are still to run. signoff/pending lists
 the three items. The last signed-off ldec_narrow is release 1.0's (run 17, commit 0a17bab), on the RTL before the
 ready change, so no ldec_narrow views of the current RTL are handed over.
 
