@@ -60,6 +60,8 @@ run  level          commit       stage reached         WNS      TNS       hold  
 20a  ldec           30fcc75      GDS, ECO, sign-off    +10.2    0         +2.4    0        0      12,875   20_ldec_current_flow.rst
 20b  ldec_narrow    30fcc75      global route, stopped -21.4    \-        -46.9   \-       \-     \-       20_ldec_current_flow.rst
 20c  ldec_narrow    c50fca5      global route, failed  \-       \-        +4.6    >0       \-     \-       20_ldec_current_flow.rst
+20d  ldec_narrow    7a813c5      global route, stopped \-       \-        \-      \-       \-     \-       20_ldec_current_flow.rst
+20e  ldec_narrow    64f1590      global route          -30.6    \-        +15.0   0        \-     \-       20_ldec_current_flow.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -127,7 +129,10 @@ was never committed; the figures are the hook's state line after the
 moves), stopped;
 20c before the route (commit c50fca5), whose hold figure is the step's
 repair_timing closing line and whose hook then stopped with congestion in
-its incremental routes (GRT-0116), so no database was written.
+its incremental routes (GRT-0116), so no database was written. Run 20d
+(commit 7a813c5) was stopped for a fault in its strap search. Run 20e is the
+global route of commits 86b8cda and 64f1590, from flow/grt_post.tcl's
+closing line.
 
 Run 07a used commit 3927366's flow/macros.tcl without its partial blockages
 (banks paired by copy only); 07b used the commit as it stands.
