@@ -97,8 +97,10 @@ netlist, the clock tree (insertion, port skew and clock-pin slew), routing with 
 corner, slew and capacitance, IR drop, drc and lvs on the final layout, the rtl check and the RTL miter, and the
 hand-off views.
 
-Left open or thin for ldec: hold at FF has 2.4 ps and the port registers' arrival 2.5 ps of margin; detailed
-routing's first pass (26,222 violations) stays far from the closure plan's 5,000, although routing ends clean.
+Left open or thin for ldec: hold at FF has 2.4 ps and the port registers' arrival 2.5 ps of margin; the VSS drop
+(2.90%) peaks on the same kind of rail stub at x = 262.4 um as ldec_narrow's, and ldec's global route does not move
+clock drivers off such stubs; detailed routing's first pass (26,222 violations) stays far from the closure plan's
+5,000, although routing ends clean.
 
 ldec_narrow, run 19 (`signoff run signoff/ldec_narrow.toml --only timing,layout`, databases of commit 64af423, the
 same netlist as ldec's; a partial run, so checks of the function, logic and decks groups did not run):
