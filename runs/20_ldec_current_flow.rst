@@ -140,4 +140,11 @@ Tries:
     clock_balance_buffer_33 and _35 (x = 262.4 um, y = 24.84 um), against
     35.6 mV for the clock-tree database with no move.
   - Detailed route started at 01:37 (the stamp of the hook rewritten and the
-    database touched, since the make had stamped the earlier content).
+    database touched, since the make had stamped the earlier content):
+    2 h 16 min, peak 41.2 GB, passes 38,997, 6,411, 4,427, 178, 18, 5, 5
+    and 0 violations, 1,190,179 um of wire; 5_3_fillcell.odb written at
+    03:53.
+  - The ECO's slow session on that database began at -61.6 ps of setup
+    (TNS -1,109.6 ps) and +12.4 ps of hold at SS (run 19: -58.8 ps and
+    +24.4 ps). The ECO stages, finish, GDS and sign-off did not run in this
+    session.

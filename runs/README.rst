@@ -62,6 +62,7 @@ run  level          commit       stage reached         WNS      TNS       hold  
 20c  ldec_narrow    c50fca5      global route, failed  \-       \-        +4.6    >0       \-     \-       20_ldec_current_flow.rst
 20d  ldec_narrow    7a813c5      global route, stopped \-       \-        \-      \-       \-     \-       20_ldec_current_flow.rst
 20e  ldec_narrow    64f1590      global route          -30.6    \-        +15.0   0        \-     \-       20_ldec_current_flow.rst
+20f  ldec_narrow    64f1590      detailed route        -61.6    -1,109.6  \-      \-       0      \-       20_ldec_current_flow.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -132,7 +133,9 @@ repair_timing closing line and whose hook then stopped with congestion in
 its incremental routes (GRT-0116), so no database was written. Run 20d
 (commit 7a813c5) was stopped for a fault in its strap search. Run 20e is the
 global route of commits 86b8cda and 64f1590, from flow/grt_post.tcl's
-closing line.
+closing line; run 20f its detailed route, with the setup figures from the
+first line of the ECO's slow session (extracted, SS) and the router's last
+pass.
 
 Run 07a used commit 3927366's flow/macros.tcl without its partial blockages
 (banks paired by copy only); 07b used the commit as it stands.

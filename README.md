@@ -51,8 +51,9 @@ the step's margin, on the branch of the hold path that has setup room; the port 
 acts beyond 30 ps and takes a tap only if it lands within 10 ps of what the branch wants. Two wider rules (270 clock
 drivers moved, after and before the route) broke the step (run 20's record); the narrower rule is the one committed,
 and its global route ran clean (run 20e: no overflow; hold +15.0 ps; port registers within 23.2 ps of the mean;
-sign-off's VSS script on that database reads a sixth under the unmoved tree's figure); its detailed route, ECO
-stages and sign-off are still to run. signoff/pending lists
+sign-off's VSS script on that database reads a sixth under the unmoved tree's figure), and its detailed route ended
+with 0 violations (2 h 16 min); the ECO stages (setup -61.6 ps at SS before them, as in run 19), finish, GDS,
+sign-off, views and the pin-list comparison are still to run. signoff/pending lists
 the three items. The last signed-off ldec_narrow is release 1.0's (run 17, commit 0a17bab), on the RTL before the
 ready change, so no ldec_narrow views of the current RTL are handed over.
 
