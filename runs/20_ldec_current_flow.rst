@@ -147,4 +147,5 @@ Tries:
   - The ECO's slow session on that database began at -61.6 ps of setup
     (TNS -1,109.6 ps) and +12.4 ps of hold at SS (run 19: -58.8 ps and
     +24.4 ps). The ECO stages, finish, GDS and sign-off did not run in this
-    session.
+    session. runs/ldec_narrow_routed.png is this database's picture
+    (scripts/layout_picture.py on 5_3_fillcell.odb).

@@ -13,8 +13,8 @@ pairs stand flush with the south edge at the east end.*
 
 ![ldec_narrow after routing](runs/ldec_narrow_routed.png)
 
-*ldec_narrow routed (run 19, commit 64af423; not signed off: hold, port-register arrival and VSS drop missed), in the same colours:
-98.82 um high against ldec's 108.27 um.*
+*ldec_narrow after detailed routing (run 20f, commit 64f1590, from 5_3_fillcell.odb, before the ECO stages; not signed off), in the
+same colours: 98.82 um high against ldec's 108.27 um.*
 
 ## Status
 
