@@ -166,7 +166,7 @@ Runs 12a and 12b routed run 11a's global route in detail (first pass 39,974, 0 v
 and finished it with the ECO stages; their timing and area are sign-off's own (signoff 1.6d, `signoff run
 signoff/ldec_narrow.toml`, SIGNOFF FAIL: slack failed, rtl open). Run 12a's ECO used a first form of the setup plan
 of flow/eco_resize.tcl that was not committed (one pass, which kept its first size in the session); run 12b used
-commit 3a4956c and was recorded (--record). runs/ldec_narrow_routed.png is run 12b's.
+commit 3a4956c and was recorded (--record). runs/ldec_narrow_routed.png was run 12b's then; it is now run 20f's.
 
 Run 13a's figures are flow/grt_post.tcl's closing line at the end of global route, as for run 11a, with the order of
 commit c2e4a6e; it was not routed in detail.
