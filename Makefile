@@ -71,6 +71,7 @@ $(eval $(call STAMP_RULE,eco,flow/eco.tcl flow/eco_apply.py flow/eco_resize.tcl 
 $(eval $(call STAMP_RULE,eco_hold,flow/eco_hold.tcl))
 $(eval $(call STAMP_RULE,gds,scripts/def_wire_ends.py))
 $(eval $(call STAMP_RULE,rename,flow/rename_registers.py flow/register_names.tsv))
+$(eval $(call STAMP_RULE,rtl,$(RTL_FILES)))
 
 # ----------------------------------------------------------------------------
 # ldec
@@ -88,7 +89,7 @@ $(BUILD)/flow/synth.settings: flow/config.mk design.json
 	tmp=$$(mktemp $@.XXXXXX); { sed '/^# Floorplan/,$$d' flow/config.mk; jq -r '.files[]' design.json; } > $$tmp; \
 	if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 
-$(LDEC)/1_synth.odb: $(RTL_FILES) $(BUILD)/flow/synth.settings
+$(LDEC)/1_synth.odb: $(call STAMP,rtl) $(BUILD)/flow/synth.settings
 	$(ORFS) LEVEL=ldec clean_synth
 	$(ORFS) LEVEL=ldec synth
 
