@@ -93,8 +93,9 @@ design.json (for example test=ends), and flow runs as in runs/.
        flip-flop drives each scan input, and its frozen-logic check fails.
      - medium
      - The narrowed revision replays the chain order of ldec.
-     - not run yet: ldec_narrow sign-off with its frozen table, and the
-       scan shift simulation of both revisions (make scan-shift)
+     - the frozen check of ldec_narrow's sign-off (0 changes of logic and
+       pin order, run 21) and the scan shift of every chain on both final
+       netlists (runs 20 and 21)
    * - DR9
      - A descriptor with a count of 0 had no defined outcome, and a down
        counter would decode 2^25 - 1 literals.

@@ -86,7 +86,7 @@ and compares them with scripts/compare_pins.py. It fails if a south, west or
 east pin changes layer or coordinates, if a north pin changes layer or x, if
 the north order differs, if a pin is added or lost, or if any pin sits on
 the east edge. It ran on the final databases of both revisions inside make
-signoff-narrow of run 18 (commit 5fdba3d), and every check passed for all
+signoff-narrow of run 21 (commit a4cdf32), and every check passed for all
 669 pins, the two supply pins included:
 the same 669 pins, 138 south and 131 west pins with the same layer and
 coordinates, 398 north pins with the same layer, x and order, 99 supply
@@ -115,19 +115,17 @@ listed below.
 revision     VDD points     VSS points     IR drop
 ============ ============== ============== ==================================
 ldec         34 (2 rows)    32 (2 rows)    2.66% VDD, 2.90% VSS in run 20
-ldec_narrow  34 (2 rows)    32 (2 rows)    VSS 3.05% in runs 18 and 19,
-                                           over the limit (2.74% in runs
-                                           13b to 17); not measured since
+ldec_narrow  34 (2 rows)    32 (2 rows)    2.15% VDD, 2.64% VSS in run 21
 ============ ============== ============== ==================================
 
 The centres of the VSS pads at y = 100 um lie 1.18 um past the north edge
 of ldec_narrow's 98.82 um die, and the pads cover its top 6.8 um, so that
-row feeds the VSS straps at their north ends (y = 96.669 um). In both
-revisions the VSS drop peaks at a clock buffer at x = 262.4 um, the west end
-of the rows of the first channel of the SRAM field: 2.90% in ldec (run 20),
-3.05% in ldec_narrow (runs 18 and 19), over the limit and not signed off.
-In run 19's ldec_narrow that row's rail runs 5.4 um west of the channel's
-only VSS strap, fed from one end, with four clock buffers on it. The IR drop limit of 3% per rail is
+row feeds the VSS straps at their north ends (y = 96.669 um). In ldec the
+VSS drop peaks at a clock buffer at x = 262.4 um, where the rail of a row of
+the first channel of the SRAM field runs 5.4 um west of the channel's only
+VSS strap and is fed from one end. ldec_narrow's flow moves the clock
+drivers on such rail ends next to a strap before the global route, and its
+VSS drop peaks at x = 417.7 um. The IR drop limit of 3% per rail is
 the block's own share, from the bumps to the cells, and the chip budgets the
 drop above the bumps. Each SRAM is taken at 3 mW.
 
@@ -237,11 +235,10 @@ Checks of each view
 
 The table below gives what each view has been checked against. Run 20 wrote
 ldec's views from the build of the flow of commit 30fcc75 (``make views``
-inside ``make signoff-ldec``), and that build's sign-off covered the files
-named below. ldec_narrow is not signed off on run 18's build nor on run
-19's (hold, port-register arrival and VSS drop missed in both), so no
-ldec_narrow views of the current RTL are handed over; its column gives what
-run 18's sign-off of it had passed. scripts/check_views.py, which both view targets run, reads
+inside ``make signoff-ldec``), and run 21 wrote ldec_narrow's from its
+final databases (``make narrow-views`` inside ``make signoff-narrow``, commit
+a4cdf32). Each build's sign-off covered the files named below.
+scripts/check_views.py, which both view targets run, reads
 the two Liberty models, the LEF abstract and the pin list of a revision:
 every delay arc of the FF model must be faster than the same arc of the SS
 model (a model written with both corners loaded carries the slow delays),
@@ -251,7 +248,9 @@ file or line that it cannot read, and ``make check-views-fault`` shows it
 refusing ldec's SS model copied under the FF model's name. On run 20's ldec
 views it counted 669 ports, 231 outputs, 462 delay tables and 1,693
 constraint tables; clk to an output takes at most 1,114 ps at SS and 656.8
-ps at FF (fe_word_ready[3]). In the netlists every register carries its RTL
+ps at FF (fe_word_ready[3]); on run 21's ldec_narrow views the same
+counts, and at most 1,145 ps at SS and 672.2 ps at FF (fe_table_ready).
+In the netlists every register carries its RTL
 register's name (the specification, register names); four registers keep
 generated names (_89206_ to _89209_), the data bits that synthesis
 registered in place of the address of utf8_last's case table.
@@ -259,19 +258,19 @@ registered in place of the address of utf8_last's case table.
 ================= ================================= ===================== ======================
 view              checked against                   ldec                  ldec_narrow
 ================= ================================= ===================== ======================
-GDS               sign-off DRC and LVS              run 20, passed        lvs passed, drc open
-LEF abstract      port names against both Liberty   run 20, passed        not written
+GDS               sign-off DRC and LVS              run 20, passed        run 21, passed
+LEF abstract      port names against both Liberty   run 20, passed        run 21, passed
                   models and the pin list
                   (check_views.py); not its
                   shapes or obstructions
-Liberty SS and FF check_views.py: FF faster than SS run 20, passed        not written
+Liberty SS and FF check_views.py: FF faster than SS run 20, passed        run 21, passed
                   on every delay arc, a clock-edge
                   arc to every output, the ports
                   of the LEF and the pin list
-netlist           sign-off gatesim, equiv and rtl   run 20, passed        equiv, rtl passed
+netlist           sign-off gatesim, equiv and rtl   run 20, passed        run 21, passed
 SPEF              nothing yet (sign-off extracts    not checked           not checked
                   its own parasitics)
-SDC               sign-off sdc, constrained and     run 20, passed        run 18, passed
+SDC               sign-off sdc, constrained and     run 20, passed        run 21, passed
                   exceptions
 pin list          compare_pins.py against ldec      final, passed         final, passed
 ================= ================================= ===================== ======================

@@ -63,6 +63,10 @@ run  level          commit       stage reached         WNS      TNS       hold  
 20d  ldec_narrow    7a813c5      global route, stopped \-       \-        \-      \-       \-     \-       20_ldec_current_flow.rst
 20e  ldec_narrow    64f1590      global route          -30.6    \-        +15.0   0        \-     \-       20_ldec_current_flow.rst
 20f  ldec_narrow    64f1590      detailed route        -61.6    -1,109.6  \-      \-       0      \-       20_ldec_current_flow.rst
+21a  ldec_narrow    a4cdf32      GDS, ECO, sign-off    +10.0    0         +3.3    0        0      12,887   21_narrow_signoff.rst
+21b  ldec_narrow    ed369cd      sign-off again        +10.0    0         +3.3    0        0      12,887   21_narrow_signoff.rst
+21c  ldec           ed369cd      release check         +10.2    0         +2.4    0        0      12,875   21_narrow_signoff.rst
+21d  ldec_narrow    ed369cd      release check         +10.0    0         +3.3    0        0      12,887   21_narrow_signoff.rst
 ==== ============== ============ ===================== ======== ========= ======= ======== ====== ======== ==============================
 
 Placed timing uses ideal clocks and placement parasitics. From the clock
@@ -137,6 +141,14 @@ closing line; run 20f its detailed route, with the setup figures from the
 first line of the ECO's slow session (extracted, SS) and the router's last
 pass.
 
+Run 21a finished run 20f's detailed route with the ECO stages of commit
+a4cdf32 and signed it off with ``make signoff-narrow SIGNOFF_ARGS=--record``
+(SIGNOFF FAIL, since the three pending rows of ldec_narrow had nothing left
+to fail under them); run 21b is the same target on the same databases once
+the rows were removed (SIGNOFF PASS). Runs 21c and 21d are ``signoff run
+--release`` of each revision on its final databases, judged against
+runs/signoff.csv. Their figures are sign-off's own.
+
 Run 07a used commit 3927366's flow/macros.tcl without its partial blockages
 (banks paired by copy only); 07b used the commit as it stands.
 
@@ -166,7 +178,7 @@ Runs 12a and 12b routed run 11a's global route in detail (first pass 39,974, 0 v
 and finished it with the ECO stages; their timing and area are sign-off's own (signoff 1.6d, `signoff run
 signoff/ldec_narrow.toml`, SIGNOFF FAIL: slack failed, rtl open). Run 12a's ECO used a first form of the setup plan
 of flow/eco_resize.tcl that was not committed (one pass, which kept its first size in the session); run 12b used
-commit 3a4956c and was recorded (--record). runs/ldec_narrow_routed.png was run 12b's then; it is now run 20f's.
+commit 3a4956c and was recorded (--record). runs/ldec_narrow_routed.png was run 12b's then; it is now run 21's.
 
 Run 13a's figures are flow/grt_post.tcl's closing line at the end of global route, as for run 11a, with the order of
 commit c2e4a6e; it was not routed in detail.

@@ -13,54 +13,42 @@ pairs stand flush with the south edge at the east end.*
 
 ![ldec_narrow after routing](runs/ldec_narrow_routed.png)
 
-*ldec_narrow after detailed routing (run 20f, commit 64f1590, from 5_3_fillcell.odb, before the ECO stages; not signed off), in the
-same colours: 98.82 um high against ldec's 108.27 um.*
+*ldec_narrow routed (run 21, from its final database; the ECO moves no cell, so the picture is byte for byte that of
+run 20f's detailed route), in the same colours: 98.82 um high against ldec's 108.27 um.*
 
 ## Status
 
-**ldec is signed off on the RTL of commit 11d63a8 with the flow as it stands (run 20); ldec_narrow is not (runs 19
-and 20).** The word buffer and the descriptor queue reserve an entry for the transfer captured at an edge only when
-one was offered to the slot, so that fe_word_ready and fe_desc_ready stay high while the slot has room (interface
-specification, sections 4 and 5).
+**Both revisions are signed off on the RTL of commit 11d63a8: ldec in run 20 (SIGNOFF PASS, 28 passed) and
+ldec_narrow in run 21 (SIGNOFF PASS, 29 passed).** The word buffer and the descriptor queue reserve an entry for the
+transfer captured at an edge only when one was offered to the slot, so that fe_word_ready and fe_desc_ready stay high
+while the slot has room (interface specification, sections 4 and 5). Both revisions are built from the netlist of
+that RTL, and both sets of hand-off views are written from their final databases.
 
-Run 20 laid ldec out again from its global route with the flow of commit 30fcc75 (ldec's stages are the same through
-commit 7a813c5) and ran `make signoff-ldec SIGNOFF_ARGS=--record` (signoff 1.6d): **SIGNOFF PASS ldec: 28 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults, record** (the last because --record writes the figures
-instead of comparing them; runs/signoff.csv came out unchanged). The detailed route repeated run 18's passes, the ECO
-stages gave the same lines (the port session now counts the scan chains' ends: 2,084 port registers, one SLVT leaf
-swap, 59.6 to 50.8 ps), the hold stage found no miss and copied its input, and every sign-off figure equals run 18's.
-The target's own checks passed: the views with scripts/check_views.py (and the fast model with the slow delays
-refused), the clock report, the threshold-voltage and cell-count check, the floorplan check, the scan shift of every
-chain (a cut chain refused), the four-state reset check and the write-data hold proof. Its RTL miter stopped when two
-of its makes wrote one stamp file at once (commit 6b466d5 gives each its own temporary file), and passed when run
-again alone with `make rtl-miter rtl-miter-fault` on the same databases (80,967 points of the synthesized and of the
-final netlist, the planted fault refused).
+ldec (run 20): laid out again from its global route with the flow of commit 30fcc75 (ldec's stages are the same
+through the current commit) and signed off by `make signoff-ldec SIGNOFF_ARGS=--record` (signoff 1.6d): **SIGNOFF PASS
+ldec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record** (the last because --record writes
+the figures instead of comparing them). The target's own checks passed: the views with scripts/check_views.py (and
+the fast model with the slow delays refused), the clock report, the threshold-voltage and cell-count check, the
+floorplan check, the scan shift of every chain (a cut chain refused), the four-state reset check and the write-data
+hold proof. The RTL miter passed when run alone with `make rtl-miter rtl-miter-fault` on the same databases (80,967
+points of the synthesized and of the final netlist, the planted fault refused).
 
-**ldec_narrow: three items stay open from run 19's partial sign-off** (`signoff run signoff/ldec_narrow.toml --only
-timing,layout`, databases of commit 64af423, SIGNOFF PARTIAL):
+ldec_narrow (run 21): the detailed route of run 20f (global-route hooks of commit 64f1590, which move clock drivers
+off one-ended rail stubs next to a feed, buffer the SRAM inputs for hold and balance the port registers' clock), then
+the ECO stages, finish and GDS at commit a4cdf32, and `make signoff-narrow SIGNOFF_ARGS=--record` at commit ed369cd: **SIGNOFF PASS
+ldec_narrow: 29 passed; not applicable: antenna, rebuilt, levels, faults, record**. Its own checks passed: the views
+(`VIEWS PASS`), the floorplan check against ldec, the comparison of the two final pin lists (the same 669 pins; south
+and west pins keep layer and coordinates, north pins layer, x and order), the RTL miter on its final netlist (80,967
+points) and the scan shift of every chain.
 
-- hold -1.6 ps at FF on one endpoint (u_table_write.g_pair[1].row[6] to g_stream[2].g_copy[0]'s addr_in[6]);
-- the port registers' clock arrival, 57.7 ps after the mean at SS against 53.3, on the last registers of two scan
-  chains;
-- static IR drop on VSS, 3.05% against 3%, at the west end of a row in the first channel of the SRAM field, where a
-  rail stub fed from one end carries four clock buffers.
+The release check (`signoff run ... --release`, which compares the figures with runs/signoff.csv) ran on both
+revisions' final databases in run 21, at commit ed369cd: **SIGNOFF PASS ldec: 29 passed** and **SIGNOFF PASS ldec_narrow:
+30 passed**, every recorded figure equal to runs/signoff.csv's.
 
-Run 20 changed ldec_narrow's global route for all three (commits c50fca5, 7a813c5 and 86b8cda): clock drivers on such a rail
-stub move next to a feed before the route (flow/grt_pre_narrow.tcl); SRAM inputs get hold buffers to 25 ps beyond
-the step's margin, on the branch of the hold path that has setup room; the port balance counts the scan chains' ends,
-acts beyond 30 ps and takes a tap only if it lands within 10 ps of what the branch wants. Two wider rules (270 clock
-drivers moved, after and before the route) broke the step (run 20's record); the narrower rule is the one committed,
-and its global route ran clean (run 20e: no overflow; hold +15.0 ps; port registers within 23.2 ps of the mean;
-sign-off's VSS script on that database reads a sixth under the unmoved tree's figure), and its detailed route ended
-with 0 violations (2 h 16 min); the ECO stages (setup -61.6 ps at SS before them, as in run 19), finish, GDS,
-sign-off, views and the pin-list comparison are still to run. signoff/pending lists
-the three items. The last signed-off ldec_narrow is release 1.0's (run 17, commit 0a17bab), on the RTL before the
-ready change, so no ldec_narrow views of the current RTL are handed over.
-
-How run 20 was built, on 15 cores and 47 GB, 12 threads a stage: ldec from its global route (run 19's, same
-content) through detailed route (1 h 16 min, peak 39.7 GB; passes 26,222, 3,121, 1,779, 29, 0), ECO stages,
-finish and GDS, 1 h 28 min in all; `make signoff-ldec` about 25 minutes; ldec_narrow's global route about an hour
-a try.
+How the runs were built, on 15 cores and 47 GB, 12 threads a stage: ldec from its global route through detailed
+route (1 h 16 min, peak 39.7 GB), ECO stages, finish and GDS, 1 h 28 min in all; `make signoff-ldec` about 25
+minutes. ldec_narrow's global route about 40 minutes, its detailed route 2 h 16 min (peak 41.2 GB), ECO stages to GDS
+30 minutes, `make signoff-narrow` 35 to 40 minutes.
 
 Every ECO stage of the flow (flow/eco.tcl, flow/eco_resize.tcl, flow/eco_hold.tcl) runs on each new layout, so no
 script or patch that served only an earlier layout is kept outside the build.
@@ -69,7 +57,7 @@ script or patch that served only an earlier layout is kept outside the build.
 test) in its commit. Commit 11d63a8 is the one such change, for the input ready rule above.
 
 The figures below are from run 20's sign-off of ldec (`make signoff-ldec SIGNOFF_ARGS=--record`, databases of the
-flow of commit 30fcc75); they equal run 18's.
+flow of commit 30fcc75).
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
@@ -98,25 +86,37 @@ netlist, the clock tree (insertion, port skew and clock-pin slew), routing with 
 corner, slew and capacitance, IR drop, drc and lvs on the final layout, the rtl check and the RTL miter, and the
 hand-off views.
 
+Closed for ldec_narrow (run 21): the same netlist in the narrowed outline, with the frozen logic and pin order against
+ldec, the scan shift of every chain, the clock tree's port skew and clock-pin slew, routing with no violation, setup
+and hold at every corner, slew and capacitance, IR drop, drc and lvs, the rtl check and the RTL miter on its final
+netlist, the comparison of the two pin lists, and its hand-off views.
+
 Left open or thin for ldec: hold at FF has 2.4 ps and the port registers' arrival 2.5 ps of margin; the VSS drop
-(2.90%) peaks on the same kind of rail stub at x = 262.4 um as ldec_narrow's, and ldec's global route does not move
-clock drivers off such stubs; detailed routing's first pass (26,222 violations) stays far from the closure plan's
-5,000, although routing ends clean.
+(2.90%) peaks at x = 262.4 um, on a rail stub of the first SRAM channel fed from one end, and ldec's global route does
+not move clock drivers off such stubs as ldec_narrow's does; detailed routing's first pass (26,222 violations) stays
+far from the closure plan's 5,000, although routing ends clean.
 
-ldec_narrow, run 19 (`signoff run signoff/ldec_narrow.toml --only timing,layout`, databases of commit 64af423, the
-same netlist as ldec's; a partial run, so checks of the function, logic and decks groups did not run):
+ldec_narrow, run 21 (`make signoff-narrow SIGNOFF_ARGS=--record`, the same netlist as ldec's; detailed route of the
+flow of commit 64f1590, ECO stages at commit a4cdf32, sign-off at commit ed369cd):
 
-| target | requirement | measured | status | run | commit |
-|---|---|---|---|---|---|
-| setup at SS | slack at least 0 | +10.1 ps (func) | passed | 19 | 64af423 |
-| hold at SS, TT and FF | slack at least 0 | -1.6 ps at FF (1 endpoint, u_table_write.g_pair[1].row[6] to g_stream[2].g_copy[0]'s addr_in[6]), +15.7 at TT, +24.4 at SS | **missed** | 19 | 64af423 |
-| port registers' clock arrival | within 53 ps of the mean | 57.7 ps at SS (g_stream[1].u_packer.g_lane[1].lane[0], 2 of 2,082 over) | **missed** | 19 | 64af423 |
-| static IR drop | at most 3% per rail | VSS 3.05% (x = 262.4 um), VDD passed | **missed** | 19 | 64af423 |
-| slew, capacitance, clock-pin slew | Liberty and SDC limits | electrical passed; clock-pin slew 47.3 ps | passed | 19 | 64af423 |
-| routing | clean | router 0 violations (first pass 38,933; 2 h 04 min); routing passed | passed | 19 | 64af423 |
-| power at TT | estimate | 95.1 mW | \- | 19 | 64af423 |
-| pin lists | ldec's pins, north moved down | run 18's comparison on final databases passed (the same 669 pins); not run in run 19 | \- | 18 | 5fdba3d |
-| die area goal | at most 53,060 um2 | 53,053 um2 (the outline of release 1.0) | \- | 19 | 64af423 |
+| target | requirement | measured | run | commit |
+|---|---|---|---|---|
+| setup at SS, 5% OCV, 32 ps uncertainty | slack at least 0 | +10.0 ps (func; u_turn.run_active[3] to u_context_map.g_row[35]'s clock gate enable), extracted | 21 | ed369cd |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +3.3 ps (FF, g_stream[2].g_copy[1].u_bank.entry_select[7] to g_stream[3].g_copy[1].u_bank.entry_select[3]; +11.5 at TT, +12.4 at SS), extracted | 21 | ed369cd |
+| port registers' clock arrival | within 53 ps of the mean | 21.2 ps at SS, 20.2 at TT, 21.1 at FF | 21 | ed369cd |
+| clock-pin slew at TT | at most 60 ps | 54.7 ps (u_context_map.g_row[52].trees[17]) | 21 | ed369cd |
+| clock insertion at SS | mean at most 520 ps (specification) | **548.5 ps, over the target**; spread 204.2 ps (sign-off's clock figures and scripts/clock_report.tcl, extracted). Sign-off does not judge this target; setup, which carries the 5% OCV that it budgets for, passed | 21 | ed369cd |
+| SRAM clock pins at SS | mean 0 to +50 ps from the registers' mean (specification) | +23.5 ps (pins 479.6 to 689.3 ps against 548.5), scripts/clock_report.tcl | 21 | ed369cd |
+| slew at SS | at most 320 ps | 0 pins over; worst 317.9 ps (a scan input) | 21 | ed369cd |
+| signal routing | M1 to M7, M8 and M9 power only | M2 to M7, 1,190.2 mm, 0 router violations; routing, drc and lvs passed | 21 | ed369cd |
+| static IR drop | at most 3% per rail | 2.15% on VDD, 2.64% on VSS (clock_balance_buffer_24, x = 417.7 um) | 21 | ed369cd |
+| power at TT | estimate | 95.1 mW (SRAM power from Liberty: an estimate) | 21 | ed369cd |
+| cells | about 50,000 (estimate) | 73,001 placed with taps, fill not counted; cell area 12,887 um2 | 21 | ed369cd |
+| frozen logic and pin order | no change against ldec | 0 changes | 21 | ed369cd |
+| pin lists | ldec's pins, north moved down | the same 669 pins; south and west keep layer and coordinates, north keeps layer, x and order | 21 | ed369cd |
+| die area goal | at most 53,060 um2 | 53,053 um2 | 21 | ed369cd |
+
+Open or thin for ldec_narrow: the mean clock insertion at SS (548.5 ps) is 28.5 ps over the specification's target of 520 ps, a target that no check of the flow or of sign-off enforces; hold at FF has 3.3 ps and slew at SS 2.1 ps of margin.
 
 ## Tools
 
@@ -158,7 +158,8 @@ The recipes of `make signoff`, `make signoff-ldec` and `make signoff-narrow` cal
 not list them with -n.
 
 A stage is rebuilt when the content of its scripts changes, not their dates: each stage depends on a stamp under
-build/flow/ that holds the SHA-1 of its scripts and is rewritten only when that changes.
+build/flow/ that holds the SHA-1 of its scripts and is rewritten only when that changes. Synthesis depends in the same
+way on a stamp of the RTL files (build/flow/rtl.stamp).
 
 ## Layout of the repository
 
