@@ -5,7 +5,7 @@
 .. ============================================================================
 
 ldec_narrow signed off, and the release check (run 21)
-=====================================================
+======================================================
 
 Run 21 went on from run 20's build folder, on 15 cores and 47 GB, 12 threads
 a stage, RTL of commit 11d63a8. ldec's databases are run 20a's; ldec_narrow's
